@@ -33,6 +33,18 @@ def check_rules(shift, coef):
     differences = {(shift[0][j] - shift[1][j]) % CIRCULANT for j in range(COLUMNS)}
     if len(differences) != COLUMNS:
         raise ValueError("shift differences repeat, so the graph has a 4-cycle")
+    ratio = [(gf.LOG[coef[0][j]] - gf.LOG[coef[1][j]]) % gf.ORDER for j in range(COLUMNS)]
+    difference = [(shift[0][j] - shift[1][j]) % CIRCULANT for j in range(COLUMNS)]
+    for a in range(COLUMNS):
+        for b in range(COLUMNS):
+            for c in range(COLUMNS):
+                for d in range(COLUMNS):
+                    if a == b or b == c or c == d or d == a:
+                        continue
+                    if (difference[a] - difference[b] + difference[c] - difference[d]) % CIRCULANT:
+                        continue
+                    if (ratio[a] - ratio[b] + ratio[c] - ratio[d]) % gf.ORDER == 0:
+                        raise ValueError(f"columns {a} {b} {c} {d} close a weight-4 codeword")
     a, b = coef[0][INFO_COLUMNS], coef[0][INFO_COLUMNS + 1]
     c, d = coef[1][INFO_COLUMNS], coef[1][INFO_COLUMNS + 1]
     if gf.mul(a, d) == gf.mul(b, c):

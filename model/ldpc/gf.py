@@ -33,3 +33,6 @@ def inv(a):
 
 def alpha_power(exponent):
     return EXP[exponent % ORDER]
+
+
+MUL = [[mul(a, b) for b in range(64)] for a in range(64)]
