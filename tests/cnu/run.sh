@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${CNU_BUILD:-$root/build/cnu/sim}
+trace=${1:-$root/tests/cases/cnu_trace.txt}
+shift $(( $# > 0 ? 1 : 0 ))
+
+sources=(
+  "$root/rtl/ldpc_pkg.sv"
+  "$root/rtl/ldpc_code_pkg.sv"
+  "$root/tests/models/ICGx1_ASAP7_75t_R.sv"
+  "$root/rtl/clk_gate.sv"
+  "$root/rtl/vn_lane.sv"
+  "$root/rtl/presort.sv"
+  "$root/rtl/bubble_cn.sv"
+  "$root/rtl/wb_lane.sv"
+  "$root/rtl/cnu.sv"
+  "$root/tests/cnu/cnu_tb.sv"
+)
+
+mkdir -p "$build"
+verilator --binary --timing -Wall -Wno-UNUSEDPARAM \
+  -j 4 --top-module cnu_tb --Mdir "$build" -o cnu_tb "${sources[@]}" > "$build/build.log" 2>&1 || {
+  cat "$build/build.log"
+  exit 1
+}
+
+"$build/cnu_tb" +trace="$trace" "$@"
