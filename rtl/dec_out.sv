@@ -58,10 +58,12 @@ module dec_out (
       read_delay <= '0;
       output_slot <= 1'b0;
       output_done <= 1'b0;
+      output_done_slot <= 1'b0;
     end else begin
       read_delay <= {read_delay[2:1], read_fire};
       reserved <= reserved + 3'(read_fire) - 3'(take);
       output_done <= read_fire && read_row == 6'd63;
+      output_done_slot <= output_slot;
       if (state == IDLE && slot_done[output_slot]) begin
         read_active <= 1'b1;
         read_row <= '0;
@@ -74,8 +76,6 @@ module dec_out (
       end
     end
   end
-
-  assign output_done_slot = output_slot;
 
   // ROW BUFFER
   logic [FIFO_DEPTH-1:0][ROW_BITS-1:0] row_buffer;
