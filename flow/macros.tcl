@@ -1,0 +1,101 @@
+# MEMORY INSTANCES
+set block [ord::get_db_block]
+set memories [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  if {![regexp {(?:^|[./])(u_(?:sym|msg)_bank_\d+)[./]} [$inst getName] -> bank]} {
+    utl::error FLW 901 "memory [$inst getName] belongs to no bank wrapper"
+  }
+  dict set memories $bank $inst
+}
+if {[dict size $memories] != 14} {
+  utl::error FLW 902 "expected 14 memories, found [dict size $memories]"
+}
+
+set master [[lindex [dict values $memories] 0] getMaster]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set macro_height [ord::dbu_to_microns [$master getHeight]]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+
+# ROWS
+# A group is a back-to-back pair (R0 then MY, pins facing out) or a single memory. The
+# south row keeps a wider gap before the centre group for the control and clock pins.
+set north {
+  {u_sym_bank_0 u_sym_bank_1}
+  {u_msg_bank_0}
+  {u_sym_bank_2 u_sym_bank_3}
+  {u_sym_bank_4 u_sym_bank_5}
+}
+set south {
+  {u_sym_bank_6 u_sym_bank_7}
+  {u_sym_bank_8 u_sym_bank_9}
+  {u_msg_bank_1}
+  {u_sym_bank_10 u_sym_bank_11}
+}
+set single_orientation {u_msg_bank_0 R0 u_msg_bank_1 MY}
+set centre_gap 30.0
+set grid 0.048
+
+proc place_row {groups y centre_index} {
+  upvar memories memories single_orientation single_orientation centre_gap centre_gap grid grid
+  upvar macro_width macro_width core_left core_left core_width core_width
+
+  set groups_width 0.0
+  foreach group $groups {
+    set groups_width [expr {$groups_width + [llength $group] * $macro_width}]
+  }
+  set gaps [expr {[llength $groups] + 1}]
+  set gap [expr {($core_width - $groups_width) / $gaps}]
+  if {$centre_index >= 0 && $gap < $centre_gap} {
+    set gap [expr {($core_width - $groups_width - $centre_gap) / ($gaps - 1)}]
+  }
+  if {$gap < $::env(MACRO_CHANNEL)} {
+    utl::error FLW 903 [format "memory channels of %.2f um are below %.1f um" $gap $::env(MACRO_CHANNEL)]
+  }
+
+  set x [expr {$core_left + $gap}]
+  set index 0
+  foreach group $groups {
+    if {$index == $centre_index} {
+      set x [expr {$x - $gap + max($gap, $centre_gap)}]
+    }
+    set x [expr {$grid * round($x / $grid)}]
+    if {[llength $group] == 2} {
+      set orientations {R0 MY}
+    } else {
+      set orientations [list [dict get $single_orientation [lindex $group 0]]]
+    }
+    foreach bank $group orientation $orientations {
+      set inst [dict get $memories $bank]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      $inst setPlacementStatus FIRM
+      puts [format "macros: %-14s %-3s at (%.3f, %.3f)" $bank $orientation $x $y]
+      set x [expr {$x + $macro_width}]
+    }
+    set x [expr {$x + $gap}]
+    incr index
+  }
+}
+
+place_row $north [expr {$core_top - $macro_height}] -1
+place_row $south $core_bottom 2
+
+# KEEP-OUTS
+# The rows under the halos are cut at tap insertion. The same halos are blocked for global
+# placement, which does not look at rows.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+foreach inst [dict values $memories] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - [ord::microns_to_dbu $halo_x])}] \
+    [expr {max([$core yMin], [$box yMin] - [ord::microns_to_dbu $halo_y])}] \
+    [expr {min([$core xMax], [$box xMax] + [ord::microns_to_dbu $halo_x])}] \
+    [expr {min([$core yMax], [$box yMax] + [ord::microns_to_dbu $halo_y])}]
+}

@@ -1,0 +1,56 @@
+include = "signoff/ldpc_dec.limits.toml"
+design = "design.json"
+
+# The two clocks share their rising edges, axi_clk at half the rate of core_clk.
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/ldpc_dec.v"
+def = "build/layout/final/ldpc_dec.def"
+gds = "build/layout/final/ldpc_dec.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+# The Liberty copy is written at build time without the view's power groups, because the
+# specification's figure for each memory is added on top.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/synth/fakeregfile_128x64.lib", typical = "build/synth/fakeregfile_128x64.lib", fast = "build/synth/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[5]",
+         "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+         "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]",
+         "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+         "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+         "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are word aligned, and no register field uses these data bits or upper byte strobes"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+# Supply enters only at the north and south ends of the M7 straps. These four points per net
+# are placeholders at the outermost straps of the current die (238.464 x 172.8 um). The full
+# list, one point at each end of every strap, follows the grid script and replaces them.
+[power]
+mode = "func"
+sources.VDD = [["M7", 2.256, 0.0], ["M7", 2.256, 172.8], ["M7", 236.304, 0.0], ["M7", 236.304, 172.8]]
+sources.VSS = [["M7", 2.192, 0.0], ["M7", 2.192, 172.8], ["M7", 236.240, 0.0], ["M7", 236.240, 172.8]]
