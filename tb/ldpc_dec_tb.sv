@@ -283,7 +283,6 @@ module ldpc_dec_tb;
   endfunction
 
   function automatic string status_text(input logic [63:0] status);
-    /* verilator no_inline_task */
     return $sformatf("iterations %0d converged %0d aborted %0d frame %0d",
                      status[4:0], status[8], status[9], status[31:16]);
   endfunction
@@ -732,7 +731,6 @@ module ldpc_dec_tb;
   endtask
 
   function automatic string register_name(input logic [11:0] address);
-    /* verilator no_inline_task */
     case (address)
       REG_ID: return "ID";
       REG_CTRL: return "CTRL";
