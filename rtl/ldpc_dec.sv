@@ -1,6 +1,6 @@
 // GF(64) layered NB-LDPC decoder with soft-input and decision streams and an AXI4-Lite register block.
 module ldpc_dec #(
-  parameter int N_CNU = 2
+  parameter int N_CNU = 1
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
