@@ -69,6 +69,7 @@
       "+test=fullscale",
       "+test=duplicate",
       "+test=malformed",
+      "+test=partial",
       "+test=slots_busy"
     ]
   },

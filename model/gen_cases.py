@@ -26,6 +26,8 @@ CASES = [
      "exercises": "frames that stop at max_iter without converging"},
     {"name": "malformed", "seed": 105, "frames": 3, "max_iter": 10, "ebn0_db": 6.0,
      "exercises": "dropped short, long and one-beat frames between good frames"},
+    {"name": "partial", "seed": 110, "frames": 12, "max_iter": 2, "ebn0_db": 3.5,
+     "exercises": "decisions after two iterations, which show every cost of the first layers"},
 ]
 
 
@@ -127,6 +129,17 @@ def build_noisy(case, rng):
     return beats, packets, results, ""
 
 
+def build_partial(case, rng):
+    # Frames still far from a codeword after two iterations, so their decisions depend on every
+    # cost that the first two layers computed.
+    pairs = [frames.noisy_frame(rng, case["ebn0_db"]) for _ in range(case["frames"])]
+    packets, results = decoded_packets(case, [frame for _, frame in pairs])
+    unsettled = sum(not decoded.converged for decoded in results)
+    assert unsettled >= case["frames"] // 2, "too few partial frames are still unsettled"
+    beats = [beat for _, frame in pairs for beat in frame_beats(frame)]
+    return beats, packets, results, f"{unsettled} frames not converged"
+
+
 def build_malformed(case, rng):
     good = [frames.noisy_frame(rng, case["ebn0_db"])[1] for _ in range(3)]
     junk = [frames.noisy_frame(rng, case["ebn0_db"])[1] for _ in range(3)]
@@ -149,6 +162,7 @@ BUILDERS = {
     "duplicate": build_duplicate,
     "noisy": build_noisy,
     "malformed": build_malformed,
+    "partial": build_partial,
 }
 
 

@@ -17,6 +17,7 @@ module ldpc_dec_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_010A;
+  localparam logic [31:0] CTRL_PARTIAL = 32'h0000_0102;    // two iterations, early stop on
   localparam logic [31:0] CTRL_MASK = 32'h0000_011F;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -1546,6 +1547,7 @@ module ldpc_dec_tb;
       "fullscale": needed = '{"fullscale"};
       "duplicate": needed = '{"duplicate"};
       "malformed": needed = '{"malformed"};
+      "partial": needed = '{"partial"};
       default: needed = '{"workload"};
     endcase
     foreach (needed[i])
@@ -1562,6 +1564,7 @@ module ldpc_dec_tb;
       "fullscale": run_case("fullscale", CTRL_DEFAULT, 0, 100);
       "duplicate": run_case("duplicate", CTRL_DEFAULT, 0, 100);
       "malformed": run_malformed();
+      "partial": run_case("partial", CTRL_PARTIAL, 0, 100);
       "slots_busy": run_slots_busy();
       default: bench_fail("unknown test");
     endcase
