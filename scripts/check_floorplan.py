@@ -430,7 +430,7 @@ def check_scan(report, design, lef_pins, chains):
             master = masters.get(component, "")
             if pin == "SI" and master.startswith("SDF"):
                 found.append(component)
-            elif re.match(r"^(BUF|INV|HB)", master) and pin == "A" and component not in seen:
+            elif re.match(r"^(BUF|INV|HB|CKINV)", master) and pin == "A" and component not in seen:
                 seen.add(component)
                 out = pin_net.get((component, "Y"))
                 if out:
@@ -441,7 +441,7 @@ def check_scan(report, design, lef_pins, chains):
         if ("PIN", port) in design.nets.get(net, []):
             return True
         for component, pin in design.nets.get(net, []):
-            if re.match(r"^(BUF|INV|HB)", masters.get(component, "")) and pin == "A" and component not in seen:
+            if re.match(r"^(BUF|INV|HB|CKINV)", masters.get(component, "")) and pin == "A" and component not in seen:
                 seen.add(component)
                 out = pin_net.get((component, "Y"))
                 if out and reaches_port(out, port, seen):
