@@ -1,0 +1,39 @@
+# Build, test and sign-off entry points of the ldpc_dec block.
+PYTHON ?= python3
+JOBS ?= 4
+SIGNOFF_CONFIG := signoff/ldpc_dec.toml
+
+.PHONY: all ci test model-test cases-check cnu-test bench-ci signoff-ci early floorplan-check signoff clean
+
+all: place
+
+# MODEL AND GENERATED FILES
+model-test:
+	cd model && $(PYTHON) -m pytest -q tests
+
+cases-check:
+	$(PYTHON) model/gen_code_pkg.py --check
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_cnu_vectors.py --check
+
+# UNIT TESTS
+cnu-test:
+	$(MAKE) -C tests/cnu
+
+# SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/layout/placed.def --out build/signoff/early
+
+include tools/synth.mk
+include tools/layout.mk
+
+test: model-test cases-check cnu-test
+
+ci: test bench-ci place-ci equiv-placed early floorplan-check
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,17 @@
+Runs
+====
+
+One line per run that decided something. Slack is the worst setup slack of core_clk at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 35 ps uncertainty. Placement figures use estimated wires and ideal
+clocks, so they are estimates until the routed, extracted run.
+
+========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
+Run        Commit  Stage reached      WNS (ps)     TNS (ps)    Hold    Overflow  DRC        Area (um2)   Record
+========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
+synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789 cells ``2026-12-21-first-synthesis.rst``
+synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152 cells ``2026-12-21-first-synthesis.rst``
+place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248 cells ``2026-12-21-first-placement.rst``
+========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
+
+Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
+Cell areas exclude the 14 memories (3,853 um2).
