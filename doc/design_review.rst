@@ -5,22 +5,23 @@ Design review
 The plan was reviewed against the requirements before design work started, by reviewers who worked
 concrete cases through it and recomputed its budgets. Rows 1 to 9 come from that review. Rows 10 to
 13 come from a second review of the algorithm, the streams and the resets, made after the plan was
-fixed. Every finding held, and the specification carries the fixes.
+fixed. Row 14 concerns the code table, which was replaced after the plan. Every finding held, and the
+specification carries the fixes.
 
-The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``.
-No test or run in the last column has a recorded result yet, because the tests, the testbench and
-the flow are still being written. The rows marked "to come" also need the first run of the full
-flow.
+The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
+last column gives the state of the checks named in the row. "Passes" means that every named test or
+run passes on the current RTL, "not run" that the check needs a flow stage that has not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 33 25
+   :widths: 4 27 7 27 25 10
 
    * - no.
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - state
    * - 1
      - Sign-off adds the specification's 2 mW per memory to the Liberty's own power of about 5 mW
        (1.345 pJ per clock edge), so the memories count 98 mW and the IR drop comes to about 38 mV
@@ -28,17 +29,18 @@ flow.
      - high
      - The flow builds a copy of the memory Liberty without power and leakage groups, and the flow
        and sign-off read that copy. 2 mW is then each memory's whole power.
-     - The memory Liberty copy written by ``scripts/memory_lib.py``, which holds no power or leakage
-       groups. The sign-off power check, which must show about 28 mW of macro power (to come with
-       the first full run).
+     - The memory Liberty copy written by ``scripts/memory_lib.py``. The sign-off power check, which
+       must show about 28 mW of macro power.
+     - Copy built and read by synthesis and placement. Power check not run.
    * - 2
      - With M7 alone and stock M6, the drop in the central band, where the logic sits, is about
        23 mV (3.3%). The plan also credited clock gating to CNU stages that run every cycle.
      - high
-     - M5 straps of 0.216 um every 2.16 um per net over the whole core and the macros, joined by M6,
-       for about 15 to 18 mV. Only the VN and presort stages are counted as gated.
-     - The IR derivation in the specification. The sign-off power and ir checks with power.sources
-       at the north and south ends of the M7 straps (to come with the first full run).
+     - M5 straps of 0.216 um every 2.16 um per net over the whole core and the memories, joined by
+       M6, for about 15 to 18 mV. Only the VN and presort stages are counted as gated.
+     - The IR derivation in the specification. The sign-off power and IR checks with their sources
+       at the north and south ends of the M7 straps, which come with the first full sign-off run.
+     - Grid built and checked at placement. Power and IR not run.
    * - 3
      - A 9-bit cost and a 4-bit tag do not fit 8 syndromes in 128 bits. One saturating width for
        posteriors and messages breaks the layered subtraction (50 + 40 stored as 63 comes back as
@@ -47,14 +49,19 @@ flow.
      - Two widths. A stored syndrome is 6-bit GF, 6-bit cost and 4-bit tag with one deviation.
        Posterior costs are 8 bits and saturate at 255. A message cost saturates once, when it enters
        the grid, and that value is both merged and stored.
-     - test_word_formats, test_saturation, +test=fullscale against the model.
+     - test_posterior_field_positions, test_message_slots_and_halves, test_syndrome_fields,
+       test_posterior_costs_saturate_at_255, test_subtraction_removes_the_stored_message_cost,
+       +test=fullscale against the model.
+     - Passes.
    * - 4
      - Two edges deviate by the same difference. Only the cheaper copy is kept with its own tag, so
        the edge that owns it falls back to the default cost for that value.
      - medium
      - None to the architecture. A syndrome carries one deviation, and the model follows the same
        rule as the RTL. Removal now comes ahead of selection (row 12).
-     - test_duplicate_removal, +test=duplicate.
+     - test_forced_duplicate_keeps_the_cheaper_entry, test_forced_duplicate_tie_goes_to_the_first_row,
+       +test=duplicate.
+     - Passes.
    * - 5
      - Frame done crosses as a toggle. A reset of one side alone leaves the two copies unequal, and
        a false done event follows the release.
@@ -62,6 +69,7 @@ flow.
      - Events cross as pulses of exactly one axi cycle, idle at 0. Configuration crosses as levels
        sampled at a frame's start.
      - +test=reset_core, +test=reset_axi (status and irq in the first cycle after release).
+     - Passes.
    * - 6
      - A registered tready stays high in the first reset cycle and a beat is lost. After a core
        reset the demodulator resumes mid-frame and every later frame is out of step.
@@ -70,22 +78,27 @@ flow.
        on tlast, and one that is not 192 beats is dropped and counted.
      - +test=reset_core, +test=reset_axi (a transfer offered in the first reset cycle),
        +test=malformed.
+     - Passes.
    * - 7
      - A same-address read and write flagged as an error stops gate-level runs from all ones at the
        first cycle, and scan shift hits it about once in 512 cycles per memory.
      - medium
      - The memory model returns the old word and never stops. The wrapper's assertion is armed only
        after the first reset and with scan_en low, and the memory enables are held off in shift.
-     - The sign-off gatesim check from random and all-ones starts, and the scan-shift simulation
-       (both to come).
+     - The sign-off gate-level simulation from random and all-ones starts, and the scan-shift
+       simulation.
+     - Not run.
    * - 8
      - With one CNU an iteration takes about 1,060 cycles, which the 560-cycle goal rejects, though
        one unit is allowed. A cells ceiling of 100,000 lets synthesis reach 150,000 cells.
      - medium
-     - The 560-cycle goal holds for two units and is restated if synthesis leads to one. The ceiling
-       stays at twice the plan, and the placed-instance count is tracked at every run.
-     - The sign-off goals check on bench_iteration_cycles, read from PERF_ITERATION in
-       +test=workload, and the placed-instance count in runs/ (to come).
+     - The case is now real. The first synthesis gave about 46,000 cells per unit, and ``N_CNU`` is 1,
+       the count nearest the planned size. The iteration measures 1,054 cycles, and the 560-cycle
+       goal, stated for two units, is listed as open in ``signoff/pending``. The ceiling stays at
+       twice the plan, and the placed-instance count is recorded at every run in ``runs/``.
+     - bench_iteration_cycles, read from PERF_ITERATION in +test=workload. The synthesis and
+       placement records in ``runs/``.
+     - Measured, 1,054 cycles. Goal open.
    * - 9
      - Counted from the issue register, the round trip is 24 cycles with no margin. Each memory input
        needs about 32 ps of hold delay at the fast corner, some 3,400 hold buffers, and tied write
@@ -94,8 +107,9 @@ flow.
      - The round trip is counted from the bank's read-address edge to its write edge (now 22 cycles,
        margin 2). Memory clock pins are tapped about 40 ps early, and the write mask follows the
        write enable.
-     - bench_round_trip_cycles, read from PERF_ROUND_TRIP in +test=workload, and the hold-buffer
-       count after clock tree synthesis in runs/ (to come).
+     - bench_round_trip_cycles, read from PERF_ROUND_TRIP in +test=workload. The hold-buffer count
+       after clock tree synthesis.
+     - Round trip measured, 22 cycles. Clock tree not run.
    * - 10
      - A value that the posterior did not keep comes back with the default VN cost. The next
        subtraction of the other layer's default makes its cost negative, and it wrongly becomes the
@@ -103,23 +117,94 @@ flow.
      - high
      - Four skip flags in the symbol word mark such candidates, and their next subtraction is
        skipped. Posterior costs go to 8 bits to make room (4 x 6 + 3 x 8 + 2 x 6 + 4 = 64 bits).
-     - test_skip_flag, and the bit-exact runs +test=workload, +test=nonconverge and
-       +test=fullscale.
+     - test_flagged_candidate_skips_its_next_subtraction, and the bit-exact runs +test=workload,
+       +test=nonconverge, +test=fullscale and +test=partial.
+     - Passes.
    * - 11
      - A core reset while decisions are being sent leaves a packet without tlast, and the consumer
        joins it to the next packet.
      - medium
      - After every core reset the decision port first sends a status beat with aborted = 1 and tlast.
      - +test=reset_core.
+     - Passes.
    * - 12
      - A duplicate found after selection leaves the check with 7 distinct syndromes in 8 cycles and
        one slot lost.
      - medium
      - Duplicates are removed among the grid rows before selection.
-     - test_duplicate_removal, +test=duplicate.
+     - test_forced_duplicate_keeps_the_cheaper_entry, test_forced_duplicate_tie_goes_to_the_first_row,
+       +test=duplicate.
+     - Passes.
    * - 13
      - Drop events in consecutive core cycles merge into one axi pulse and are counted once.
      - low
      - tready is low for a cycle after a dropped frame's tlast, so drops are at least two core cycles
        apart and each reaches its own axi edge.
      - +test=malformed (four one-beat frames count 4).
+     - Passes.
+   * - 14
+     - The first code table was linear in the column index. Every 4-cycle of the check graph then
+       had a coefficient-ratio product of one and closed a weight-4 codeword.
+     - high
+     - The table comes from a seeded search that rejects weight-4 codewords and keeps the draw with
+       the fewest weight-6 walks. The model checks the rules whenever it loads the table.
+     - test_rules_reject_a_weight_four_codeword.
+     - Passes.
+
+Tests and runs
+==============
+
+The model tests run under pytest. The testbench runs check themselves against the model's vectors
+in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - check
+     - covers
+     - result
+   * - model tests, 64 in ``model/tests/``
+     - the rows above, and the early-stop rules in test_noiseless_frame_stops_after_one_iteration,
+       test_frame_without_a_codeword_stops_at_max_iter and test_max_iter_zero_runs_one_iteration
+     - 64 pass
+   * - ``tests/cnu``
+     - the check-node unit alone against the model's trace, 1,932 checks
+     - passes
+   * - +test=workload
+     - 16 frames back to back, bit-exact, PERF registers and throughput
+     - passes
+   * - +test=reset_core, +test=reset_axi
+     - a reset of each domain alone, the aborted status beat, registers and events around it
+     - pass
+   * - +test=backpressure, +test=slots_busy
+     - decision stalls, and frames offered while both slots are busy
+     - pass
+   * - +test=nonconverge
+     - frames that stop at max_iter without converging
+     - passes
+   * - +test=regs
+     - register access, strobes, responses and the interrupt
+     - passes
+   * - +test=fullscale, +test=duplicate
+     - full-scale LLRs with cost saturation, and forced grid duplicates
+     - pass
+   * - +test=malformed
+     - short, long and one-beat frames between good frames
+     - passes
+   * - +test=partial
+     - eight frames decided after two iterations, compared bit for bit, which shows every cost of
+       the first layers
+     - passes
+   * - memory Liberty copy
+     - ``scripts/memory_lib.py`` writes it without power and leakage groups
+     - built, read by the flow
+   * - power and IR with sources at the M7 strap ends
+     - rows 1 and 2
+     - not run, first full sign-off run
+   * - hold-buffer count
+     - row 9
+     - not run, clock tree synthesis
+   * - gate-level and scan-shift simulation
+     - row 7
+     - not run

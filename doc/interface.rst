@@ -184,7 +184,7 @@ Ports
      - out
      - 8
      - core_clk (bits 0 to 6), axi_clk (bit 7)
-     - scan chain outputs, 0 until the chains are stitched after synthesis
+     - scan chain outputs, tied to 0 in the RTL and driven once the layout flow stitches the chains
 
 Both clocks must come from one source, with every rising edge of axi_clk on a rising edge of
 core_clk. There is no synchronizer inside the block. The SoC releases each reset on its own clock.
@@ -207,8 +207,8 @@ The LLR is ln P(bit = 0) / P(bit = 1), so a positive value favours 0, and -8 cou
 magnitude of 8. Bit i of a symbol is the coefficient of alpha^i.
 
 * tready is registered and a skid buffer sits at the port, so tready may be high before tvalid.
-* While a frame decodes, the port takes at most 6 beats in every 8 cycles, and a frame loads in about
-  256 cycles at full rate.
+* While a frame decodes, the port takes at most 7 beats in every 8 cycles, and a frame loads in about
+  220 cycles at full rate. While no frame decodes it takes a beat every cycle.
 * tready stays low while no frame slot is free. There are two slots, one decoding and one being
   output or loaded. No beat offered while tready is low is lost, since the master holds it.
 * tvalid may fall between beats of a frame.
@@ -304,8 +304,8 @@ and bits [1:0] are ignored.
      - PERF_ITERATION
      - RO
      - 0x00000000
-     - [15:0] core cycles of an iteration, from its first check issue to the first issue of the
-       next iteration, or to the end of the drain for a frame's last iteration
+     - [11:0] core cycles of an iteration, from its first check issue to the cycle in which the next
+       iteration issues its first check, or would issue it after a frame's last iteration
    * - 0x020
      - PERF_ROUND_TRIP
      - RO
@@ -316,7 +316,7 @@ and bits [1:0] are ignored.
      - PERF_CHECK_INTERVAL
      - RO
      - 0x00000000
-     - [7:0] core cycles between two consecutive check issues to CNU0
+     - [7:0] core cycles between two consecutive check issues to unit 0 within a layer
 
 Fields not listed read 0 and ignore writes. A write to an RO register is ignored and answered with
 OKAY. The offsets 0x028 to 0xFFC are unmapped. A write there is ignored and a read returns 0, both
@@ -325,7 +325,8 @@ with SLVERR.
 CTRL is sampled by the core at the edge at which a frame's decoding starts, and that frame keeps the
 values it sampled. The counters change with the done and dropped events. ``LAST_FRAME`` and the
 PERF registers are loaded with the done event, so they describe the last decoded frame, and the
-PERF figures are its last measurements. The testbench holds them to at most 560, 24 and 8 cycles.
+PERF figures are its last measurements. The testbench reports them as figures, and the sign-off
+goals compare them with the limits in ``specification.rst``.
 
 AXI4-Lite
 ---------

@@ -6,36 +6,43 @@ The block ``ldpc_dec`` decodes one quasi-cyclic non-binary LDPC code over GF(64)
 extended min-sum (EMS) decoding. A codeword has 768 symbols of 6 bits, and 640 of them carry
 information, so a frame holds 3,840 information bits at rate 5/6. The block is one of four decoder
 instances in the baseband SoC of a satellite terminal. It runs at 900 MHz on ASAP7 cut to seven
-metal layers, holds 14 SRAM macros and about 50,000 placed instances, and is laid out flat as a
-single level.
+metal layers, holds 14 SRAM macros, is sized for about 50,000 placed instances and is laid out flat
+as a single level.
 
 The decoder follows "Design of Ultra-High Throughput Rate NB-LDPC Decoder" (H. Harb, 2018),
 sections "EMS Algorithm and Architectures", "CN and Presorting" and "Parallel Pipelined LLR
 Generator Architecture". The rules in this document are the project's own and are binding where
 they differ from that work. The Python model in ``model/ldpc`` and the RTL agree with them bit for
-bit. The ports, streams and registers are specified in ``interface.rst``.
+bit. The ports, streams and registers are specified in ``interface.rst``, and the notes for the
+chip team are in ``integration.rst``.
 
 Throughput
 ==========
 
-Each check-node unit (CNU) takes one check every 8 cycles. We plan two units, so a layer of 64
-checks issues in 252 cycles and an iteration takes at most 560 cycles (see `Pipeline and cycle
-budget`_). A frame needs as many iterations as it runs, and its 3,840 information bits then give
-the following rates at 900 MHz.
+The block has one check-node unit (CNU), which takes one check every 8 cycles. A layer of 64 checks
+therefore issues in 504 cycles, and an iteration measures 1,054 cycles in the testbench (see
+`Pipeline and cycle budget`_). A frame needs as many iterations as it runs, and its 3,840
+information bits then give the following rates at 900 MHz.
 
 ================  =====================  =====================
 iterations        cycles per frame       information rate
 ================  =====================  =====================
-1                 560                    6.17 Gbit/s
-5                 2,800                  1.23 Gbit/s
-10 (default)      5,600                  0.62 Gbit/s
+1                 1,054                  3.28 Gbit/s
+5                 5,270                  0.66 Gbit/s
+10 (default)      10,540                 0.33 Gbit/s
 ================  =====================  =====================
 
-The figures use the 560-cycle bound, and an iteration of 550 cycles raises them by 2%. Loading a
-frame takes about 256 cycles and sending the previous frame's decisions about 90. Both run in the
-other frame slot while a frame decodes, and together they take less than one iteration. Loading and
-output therefore never hold the decoder back, and one iteration per frame is the highest frame
-rate.
+The workload run of the testbench decodes 16 frames with early stop in 2 to 4 iterations, 3.1 on
+average, and measures 1,043 Mbit/s over the run.
+
+Loading a frame takes about 220 cycles and sending the previous frame's decisions about 80. Both
+run in the other frame slot while a frame decodes, and together they take less than one iteration.
+Loading and output therefore never hold the decoder back, and one iteration per frame is the
+highest frame rate.
+
+The RTL also builds with two units (``N_CNU = 2``), which double these rates at about 46,000 more
+cells. The requirements' iteration bound is stated for that case and is not met with one unit (see
+`Pipeline and cycle budget`_).
 
 Code
 ====
@@ -51,10 +58,20 @@ is codeword index n = 12r + j, which is row-major and also the stream order. Col
 information and columns 10 and 11 parity. The model encodes systematically by solving the 128 x 128
 parity system.
 
-The table is built by the rules s(0,j) = (11j + 3) mod 64, s(1,j) = (6j + 3) mod 64, and
-h(0,j) = alpha^((7j + 1) mod 63), h(1,j) = alpha^((13j + 20) mod 63). Its single source is
-``code/h_table.txt`` (layer, column, shift, exponent), which the model reads and from which
-``model/gen_code_pkg.py`` writes ``rtl/ldpc_code_pkg.sv``. Coefficients are given as 6-bit values.
+The table is kept in ``code/h_table.txt`` (layer, column, shift, exponent), which the model reads
+and from which ``model/gen_code_pkg.py`` writes ``rtl/ldpc_code_pkg.sv``. It is written by
+``code/choose_table.py``, a seeded search (seed 2026, 400 draws). The search keeps the draws that
+pass the three rules below and takes the one with the fewest closed six-edge walks of product one,
+each of which is a codeword of weight 6. The chosen table has 1,374 of them. ``choose_table.py
+--check`` confirms that the file is the search result, and ``model/ldpc/code.py`` checks the rules
+again whenever it loads the table.
+
+An earlier table was linear in the column index, with s(0,j) = 11j + 3, s(1,j) = 6j + 3 and
+exponents 7j + 1 and 13j + 20. Its shift differences and coefficient ratios were then both linear in
+j, so every 4-cycle of the check graph also had a ratio product of one and closed a weight-4
+codeword. It was replaced for that reason.
+
+Coefficients are given as 6-bit values.
 
 .. list-table::
    :header-rows: 1
@@ -67,108 +84,114 @@ h(0,j) = alpha^((7j + 1) mod 63), h(1,j) = alpha^((13j + 20) mod 63). Its single
      - h(1,j)
      - h(1,j)^-1
    * - 0
-     - 3
-     - alpha^1 = 000010
-     - 100001
-     - 3
-     - alpha^20 = 111100
-     - 110111
-   * - 1
-     - 14
-     - alpha^8 = 001100
-     - 101110
-     - 9
-     - alpha^33 = 010010
-     - 110011
-   * - 2
-     - 25
+     - 59
      - alpha^15 = 101000
      - 001101
-     - 15
-     - alpha^46 = 110010
-     - 100110
-   * - 3
-     - 36
-     - alpha^22 = 110101
-     - 011101
-     - 21
-     - alpha^59 = 111101
-     - 010000
-   * - 4
-     - 47
-     - alpha^29 = 111000
-     - 100100
-     - 27
-     - alpha^9 = 011000
-     - 010111
-   * - 5
-     - 58
-     - alpha^36 = 010110
-     - 001110
-     - 33
-     - alpha^22 = 110101
-     - 011101
-   * - 6
-     - 5
-     - alpha^43 = 110111
-     - 111100
-     - 39
-     - alpha^35 = 001011
-     - 011100
-   * - 7
-     - 16
+     - 42
+     - alpha^60 = 111001
+     - 001000
+   * - 1
+     - 43
+     - alpha^7 = 000110
+     - 011111
+     - 13
      - alpha^50 = 110100
      - 001010
-     - 45
-     - alpha^48 = 001101
-     - 101000
-   * - 8
-     - 27
-     - alpha^57 = 111110
-     - 000011
-     - 51
-     - alpha^61 = 110001
-     - 000100
-   * - 9
-     - 38
-     - alpha^1 = 000010
-     - 100001
-     - 57
-     - alpha^11 = 100011
-     - 010101
-   * - 10
-     - 49
-     - alpha^8 = 001100
-     - 101110
-     - 63
-     - alpha^24 = 010001
-     - 110110
-   * - 11
-     - 60
+   * - 2
+     - 10
+     - alpha^50 = 110100
+     - 001010
+     - 4
+     - alpha^35 = 001011
+     - 011100
+   * - 3
+     - 30
+     - alpha^14 = 010100
+     - 011010
+     - 6
+     - alpha^60 = 111001
+     - 001000
+   * - 4
+     - 7
+     - alpha^20 = 111100
+     - 110111
+     - 21
+     - alpha^52 = 010101
+     - 100011
+   * - 5
+     - 20
+     - alpha^60 = 111001
+     - 001000
+     - 37
      - alpha^15 = 101000
      - 001101
-     - 5
-     - alpha^37 = 101100
-     - 000111
+   * - 6
+     - 11
+     - alpha^30 = 110011
+     - 010010
+     - 23
+     - alpha^57 = 111110
+     - 000011
+   * - 7
+     - 48
+     - alpha^46 = 110010
+     - 100110
+     - 36
+     - alpha^45 = 011001
+     - 001111
+   * - 8
+     - 51
+     - alpha^30 = 110011
+     - 010010
+     - 38
+     - alpha^50 = 110100
+     - 001010
+   * - 9
+     - 10
+     - alpha^9 = 011000
+     - 010111
+     - 20
+     - alpha^21 = 111011
+     - 111010
+   * - 10
+     - 52
+     - alpha^6 = 000011
+     - 111110
+     - 15
+     - alpha^28 = 011100
+     - 001011
+   * - 11
+     - 43
+     - alpha^0 = 000001
+     - 000001
+     - 35
+     - alpha^47 = 100111
+     - 010011
 
-The generator refuses a table that breaks either of two rules.
+A table must pass three rules.
 
-* The 12 differences s(0,j) - s(1,j) mod 64 are distinct (here 0, 5, 10, ..., 55). Two checks of
-  one layer never share a symbol. A check of layer 0 and one of layer 1 share the symbol of column
-  j only if their indices differ by that column's difference, so they share at most one symbol and
-  the graph has no 4-cycle.
+* The 12 differences d(j) = s(0,j) - s(1,j) mod 64 are distinct (here 17, 30, 6, 24, 50, 47, 52,
+  12, 13, 54, 37 and 8 for j = 0 to 11). Two checks of one layer never share a symbol. A check of
+  layer 0 and one of layer 1 share the symbol of column j only if their indices differ by d(j), so
+  they share at most one symbol and the graph has no 4-cycle.
 * The parity part (columns 10 and 11) is invertible over GF(64). Each block is h x^s in the ring
   GF(64)[x]/(x^64 - 1), and circulants commute, so the 128 x 128 matrix is invertible when its
   2 x 2 block determinant is a unit of that ring. Over GF(2), x^64 - 1 = (x + 1)^64, so an element
   is a unit exactly when it is non-zero at x = 1, where the shifts vanish. The test is therefore
-  h(0,10) h(1,11) != h(0,11) h(1,10). Here the products are alpha^45 (``011001``) and alpha^39
-  (``110110``).
+  h(0,10) h(1,11) != h(0,11) h(1,10). Here the products are alpha^53 (``101010``) and alpha^28
+  (``011100``).
+* There is no codeword of weight 4. Every symbol lies on one check of each layer, so a weight-4
+  codeword is a closed walk over four columns a, b, c, d (neighbours distinct) that alternates
+  between the layers. The walk closes when d(a) - d(b) + d(c) - d(d) = 0 mod 64, and its symbols
+  can be non-zero when the coefficient ratios multiply to one,
+  h(0,a)/h(1,a) * h(1,b)/h(0,b) * h(0,c)/h(1,c) * h(1,d)/h(0,d) = 1. No closed walk of the table
+  may meet both conditions.
 
 Units and data flow
 ===================
 
-One module is written per file. ``N_CNU`` is the sizing parameter (1 to 3, planned 2) and is set
-after the first synthesis.
+One module is written per file. ``N_CNU`` sets the number of check-node units. It is 1, chosen
+after the first synthesis (see `Cells and threshold voltages`_), and the RTL also builds with 2.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +209,15 @@ after the first synthesis.
    * - ``ram_1r1w_128x64``
      - 14
      - wrapper of ``fakeregfile_128x64`` with bank-side input and output registers
+   * - ``sym_port``, ``msg_port``
+     - 1 each
+     - port selection and addresses of the symbol banks and the check banks
    * - ``sched``
      - 1
-     - frame slots, iterations, layers, check issue, drain, early stop
+     - frame slots, iterations, layers, check issue, drain, early stop, cycle counters
+   * - ``cnu_feed``
+     - N_CNU
+     - input registers of a unit, loaded from the bank-side read registers
    * - ``cnu``
      - N_CNU
      - one check every 8 cycles: ``vn_lane`` x 12, ``presort``, ``bubble_cn``, ``wb_lane`` x 12
@@ -204,7 +233,7 @@ after the first synthesis.
 
 A frame enters as 192 beats of four symbols. ``llr_gen`` turns each symbol's six LLRs into four
 candidates, and ``load_ctrl`` writes them as initial posterior words into the 12 symbol banks, one
-bank per column. ``sched`` then issues checks. For each check a CNU reads one posterior word from
+bank per column. ``sched`` then issues checks. For each check the CNU reads one posterior word from
 every symbol bank and the check's previous message from its check bank. The 12 ``vn_lane`` units
 remove that message and rotate the result into the check domain, ``presort`` orders the edges,
 ``bubble_cn`` forms the new message, and the 12 ``wb_lane`` units merge it into new posteriors that
@@ -404,19 +433,22 @@ The ports of every symbol bank follow an 8-cycle phase ph (0 to 7), counted at t
 ============  =====================================  ====================================
 port          user                                   phases
 ============  =====================================  ====================================
-read          CNU0                                   0
-read          CNU1                                   4
-read          ``dec_out``                            1, 2, 3, 5, 6, 7
-write         write-back of CNU0                     6
-write         write-back of CNU1                     2
-write         ``load_ctrl``                          0, 1, 3, 4, 5, 7
+read          CNU                                    0
+read          ``dec_out``                            1 to 7
+write         write-back of the CNU                  6
+write         ``load_ctrl``                          0 to 5, 7
 ============  =====================================  ====================================
 
-The write-back phases follow from the 22-cycle round trip. The loader therefore writes at most 6
-beats in every 8 cycles, and a frame loads in about 256 cycles. ``dec_out`` reads the decided slot
-in its six read phases, and a frame's decisions go out in about 90 cycles. Each CNU reads and writes
-the two halves of a check's message once per check. With two units each has a check bank of its
-own.
+The write-back phase follows from the 22-cycle round trip. The loader therefore writes at most 7
+beats in every 8 cycles while a frame decodes, and a frame loads in about 220 cycles. ``dec_out``
+reads the decided slot in its seven read phases, and a frame's decisions go out in about 80 cycles.
+Check bank 0 holds the even checks and bank 1 the odd ones, so the unit alternates between the two
+banks. It reads and writes the two halves of a check's message once per check, the lower half one
+cycle ahead of the upper one.
+
+With two units, CNU0 reads at phase 0 and writes back at phase 6, CNU1 reads at phase 4 and writes
+back at phase 2, and the loader and ``dec_out`` keep six phases each. Each unit then has a check
+bank of its own, CNU0 the even checks and CNU1 the odd ones.
 
 No read and write meet on one address in operation. Within a layer every symbol is read once, and
 the next layer's first read follows this layer's last write. The loader and ``dec_out`` work in the
@@ -425,11 +457,11 @@ slot that is not decoding, and a message is written long before its check is rea
 Pipeline and cycle budget
 =========================
 
-A layer issues 32 checks to each unit, CNU0 the even c and CNU1 the odd c, 4 cycles apart. The round
-trip of a check runs from the edge at which a symbol bank takes the read address to the edge at which
-it takes that symbol's write. The issue register and the bank-side address register come before it
-and are the same for every read. The round trip must not exceed 24 cycles, because the next layer
-reads the posteriors that this layer writes.
+A layer issues its 64 checks to the unit, one every 8 cycles. The round trip of a check runs from
+the edge at which a symbol bank takes the read address to the edge at which it takes that symbol's
+write. The issue register and the bank-side address register come before it and are the same for
+every read. The round trip must not exceed 24 cycles, because the next layer reads the posteriors
+that this layer writes.
 
 .. list-table::
    :header-rows: 1
@@ -464,17 +496,21 @@ only the last merge lies after the selection. Bubble selection is the one loop t
 single cycle. It compares the six row heads, takes the least and pops its row. Because duplicates
 are already gone, the selection emits syndromes in cost order and no sorter follows it.
 
-An iteration is 2 x (layer issue span + round trip + drain).
+An iteration is 2 x (issue span + round trip + drain).
 
-* The issue span is 31 x 8 + 4 = 252 cycles, from CNU0's first issue to CNU1's last.
+* The issue span is 63 x 8 = 504 cycles, from a layer's first issue to its last.
 * The round trip is 22 cycles.
-* The drain is at least 1 cycle, because a read at the write's own edge would return the old word.
-  If the next layer's first read waits for CNU0's issue phase, the drain is 6 cycles.
+* The drain is 1 cycle, because a read at the write's own edge would return the old word.
 
-The iteration is therefore between 550 and 560 cycles and must not exceed 560. The exact figure is
-measured by the testbench (``bench_iteration_cycles``) and reported in ``PERF_ITERATION``. With one
-unit, a layer issues 64 checks in 504 cycles and an iteration takes about 1,060 cycles. That case
-gets its own goal if synthesis leads to one unit.
+This gives 2 x (504 + 22 + 1) = 1,054 cycles. The testbench reads it from ``PERF_ITERATION``
+(``bench_iteration_cycles``) and checks it against the slope of the frame latencies over the
+iteration counts of the workload run. It reads the round trip from ``PERF_ROUND_TRIP`` (22) and
+the check interval from ``PERF_CHECK_INTERVAL`` (8).
+
+With two units, CNU0 takes the even c and CNU1 the odd c, 4 cycles apart. The issue span is then
+31 x 8 + 4 = 252 cycles, and the iteration 2 x (252 + 22 + 1) = 550 cycles. The requirements' bound
+of 560 cycles is stated for that case. It stays an open item of the sign-off goals
+(``signoff/pending``), and the one-unit block does not meet it.
 
 Clocks, resets and modes
 ========================
@@ -511,59 +547,141 @@ shift       both clock ports at 100 MHz            1
 ==========  =====================================  ==========
 
 There are 8 scan chains. Chains 0 to 6 run on core_clk and chain 7 on axi_clk, so no chain crosses a
-clock and no lockup latches are needed. Scan flops are swapped in after synthesis and the chains are
-stitched by placement, so ``scan_out`` is tied to 0 in the RTL. The clock gates (``clk_gate``
-around ``ICGx1_ASAP7_75t_R``) take scan_en as their test enable. The VN and presort stage registers
-are clock gated.
+clock and no lockup latches are needed. The RTL ties ``scan_out`` to 0. The layout flow swaps in the
+scan flops after the floorplan and stitches the chains after global placement (see `Scan`_). The
+clock gates (``clk_gate`` around ``ICGx1_ASAP7_75t_R``) take scan_en as their test enable. The VN
+and presort stage registers and the CNU input registers are clock gated.
 
 Floorplan
 =========
 
-The block is a rectangle of 1.4:1 with its long edges north and south, at 50% starting utilization.
+The floorplan script adds the cell area of the synthesized netlist to that of the memories, divides
+by the 50% starting utilization, and takes the die whose core comes closest to that area among the
+sizes within 2% of 1.4:1. The width steps by 1.728 um and the height by 8.64 um (see `Main sizes`_),
+and the core is inset 2.16 um on every side. The long edges face north and south.
 
-* The macros stand upright (33.6 um high, pins on their long side on M4) in two rows flush with the
-  north and south core edges. Symbol banks 0 to 5 and the even check bank form the north row, banks 6
-  to 11 and the odd check bank the south row.
-* The macros are placed back to back in pairs (R0 beside MY), so every pin edge faces a channel of at
-  least 15 um. A row of three pairs and one single macro with three channels is about 104 um wide.
-  The south row leaves a gap at the centre for the control pins.
-* The band between the rows is about 58 um high. It holds ``llr_gen`` and ``load_ctrl`` at the
-  west edge, CNU0 west of the centre beside the even check bank, CNU1 east of the centre beside the
-  odd one, ``dec_out`` at the east edge, and ``sched`` with ``axil_regs`` at the south centre. Each
-  CNU gets a placement region.
-* The clocks enter at the south centre. The macros' clock pins join the register tree and are tapped
-  about 40 ps ahead of their bank-side input registers. The 50 ps macro hold at the fast corner is
-  then met with few buffers, and the read path, which has the most slack, pays for it.
+The first placement gave the following floorplan.
 
-==============================================  ==========  ==================
-pins                                            edge        count
-==============================================  ==========  ==================
-soft input (``s_axis_llr_*``)                   west        99
-decisions (``m_axis_dec_*``)                    east        67
-AXI4-Lite and irq                               south       107
-clocks, resets, scan                            south       21
-==============================================  ==========  ==================
+==============================  ====================================================
+item                            first placement
+==============================  ====================================================
+die                             190.080 x 138.240 um (110 x 1.728 by 16 x 8.64), 1.375:1
+core                            185.76 x 133.92 um = 24,877 um2
+cells at the floorplan          8,292 um2 of standard cells and 3,932 um2 of memories
+utilization                     49.1% at the start, 54.9% after placement
+memories                        14 x 8.36 x 33.6 um
+narrowest memory channel        24.29 um
+band between the memory rows    66.72 um high
+==============================  ====================================================
 
-All pins are on M4 and M5.
+Memories
+--------
+
+The memories stand upright (33.6 um high, pins on their long side on M4) in two rows, flush with the
+north and south core edges, and are fixed in place. The north row holds, from west to east, symbol
+banks 0 and 1, check bank 0, banks 2 and 3 and banks 4 and 5. The south row holds banks 6 and 7,
+banks 8 and 9, check bank 1 and banks 10 and 11. A pair stands back to back (R0 beside MY), so its
+pin edges face the channels on either side. The check banks stand alone, in R0 in the north row and
+MY in the south row.
+
+The channels of a row are equal, except that the south row keeps at least 30 um in front of check
+bank 1, at the core centre, for the control pins. The script stops if a channel would be narrower
+than 15 um. Every memory has a halo of 1.08 um, which is blocked for placement and cuts the rows
+beneath it.
+
+Check-node unit
+---------------
+
+The cells of the unit are held to one inclusive region at the centre of the band, between the two
+check banks. The region spans the band between the halos and is as wide as the unit's cell area
+at 60% density, 82 x 64.6 um in the first placement. The rest of the logic is placed freely.
+With two units the band is split at the centre, CNU0 to the west and CNU1 to the east.
+
+The clocks enter at the south centre. At clock tree synthesis the memories' clock pins are to join
+the register tree and be tapped about 40 ps ahead of their bank-side input registers. The 50 ps
+macro hold at the fast corner is then met with few buffers, and the read path, which has the most
+slack, pays for it.
+
+Pins
+----
+
+The pin script places every signal port and stops if a port is missing from its lists.
+
+==============================================  ==========  ==========  ==========
+pins                                            edge        layer       count
+==============================================  ==========  ==========  ==========
+soft input (``s_axis_llr_*``)                   west        M4          99
+decisions (``m_axis_dec_*``)                    east        M4          67
+AXI4-Lite and irq                               south       M5          107
+clocks, resets, scan                            south       M5          21
+==============================================  ==========  ==========  ==========
+
+The stream pins are 0.48 um apart, centred on the middle of the core height. The 128 south pins are
+0.192 um apart in the centre gap of the south memory row (x = 86.988 to 111.372 um in the first
+placement), in the order scan_in, scan_en, the write channels, core_rst_n, core_clk, axi_clk,
+axi_rst_n, the read channels, irq and scan_out.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx*`` flop is replaced by the ``SDFHx*`` flop of the same drive
+and threshold voltage, with SE on scan_en. Both cells have only the inverted output QN, so the
+functional polarity holds and a chain inverts from flop to flop. After global placement the flops
+are sorted by the clock port they trace back to. The core_clk flops are split by x into seven
+vertical strips, one chain each, and the axi_clk flops form chain 7. A chain runs north up the west
+half of its strip and back south down the east half, in bands of four rows, so it starts and ends
+near the scan pins. The tie cell of each scan_out goes, and the last flop drives the port through a
+buffer.
+
+==========  ==========  ==========
+chains      clock       flops
+==========  ==========  ==========
+0, 1, 2     core_clk    1,728 each
+3           core_clk    1,729
+4, 5        core_clk    1,728 each
+6           core_clk    1,729
+7           axi_clk     151
+==========  ==========  ==========
+
+The first placement has 12,249 scan flops. A load takes 1,729 shift cycles, 17.29 us at 100 MHz.
 
 Metal stack and M7 reserve
 ==========================
 
 The terminal has dropped M8 and M9. A script copies the kit's platform into the build folder and
 removes M8, M9, V7 and V8 from the technology LEF, the tracks, the RC settings, extraction and the
-grid. The kit's DRC and LVS decks stay as they are. Signals route on M2 to M6.
+grid. The kit's DRC and LVS decks stay as they are. Signals route on M2 to M6, and the clock from M4
+up.
 
 The top routes over the block on every third M7 track, at x = 0.016 + 0.192 m um from the block
 origin (m = 0, 1, 2, ...). No block M7 or V6 shape may come within 48 nm of those centres, and the
-LEF abstract leaves them open. M7 wires are one track wide (32 nm), because the next width in the
-kit's table needs 72 nm of spacing, which the free tracks do not leave. Block M7 is therefore only
-the power grid, VDD and VSS alternating on the free tracks, at x = 0.080 + 0.192 m and
-x = 0.144 + 0.192 m. The supply enters only at the north and south ends of these straps, and the
-sign-off power analysis places its sources there (power.sources), not along the whole straps. A
-hand-over script checks the GDS for shapes on M8, M9, V7, V8 and the reserve.
+LEF abstract will leave them open. M7 wires are one track wide (32 nm), because the next width in
+the kit's table needs 72 nm of spacing, which the free tracks do not leave. Block M7 is therefore
+only the power grid, on both free tracks of every three: VSS at x = 0.080 + 0.192 m and VDD at
+x = 0.144 + 0.192 m. Inside the core that is VSS at x = 2.192 + 0.192 k and VDD at
+x = 2.256 + 0.192 k (k = 0 to 967), 968 straps per net. The supply enters only at the north and
+south ends of these straps, and the sign-off power analysis places its sources there, not along the
+whole straps. The floorplan check measures every M7 and V6 shape and M7 pin of the placed design
+against the reserve. The search of the GDS for shapes on M8, M9, V7, V8 and the reserve comes with
+the first GDS.
 
 Power grid and IR drop
 ======================
+
+=========  ======================================================  ==========================
+layer      straps                                                  vias to
+=========  ======================================================  ==========================
+M1, M2     rails along the cell rows, 0.018 um                     each other, M5
+M5         0.216 um every 2.16 um per net, north to south          M2, M6, memory M4 rails
+M6         0.288 um, pitch 5.4 um                                  M5, M7
+M7         0.032 um on both free tracks of every three             M6, supply pins at both ends
+=========  ======================================================  ==========================
+
+The grid covers the whole core and runs over the memories, whose supply rails on M4 are joined to
+the M5 straps that cross them. The V6 cuts between M6 and M7 are spread to 80 nm, because the
+default via array breaks the kit's V6 spacing rule. A script after the grid checks that every
+supply pin is an M7 pin at the north or south die edge and that every M7 strap has one at both ends,
+and it writes the feed points for the power analysis.
 
 The limit is 3% of 0.7 V, 21 mV per rail, for the block alone. For straps of sheet resistance r,
 fed from both ends, under a uniform load, the worst drop is at the middle and comes to about
@@ -571,52 +689,62 @@ fed from both ends, under a uniform load, the worst drop is at the middle and co
    drop = I x r x (H / W) / (8 f)
 
 for a block of height H and width W, with f the share of the width that one net covers. M7 has
-r = 0.40 ohm per square (12.5 ohm/um at 32 nm in the platform's RC table), H / W = 1 / 1.4 and
-f = 1/6 per net (one 32 nm strap per 192 nm). This gives 0.215 ohm x I, so M7 alone allows about
-98 mA per rail.
+r = 0.40 ohm per square (12.5 ohm/um at 32 nm in the platform's RC table), H / W = 138.24 / 190.08
+= 0.727 and f = 1/6 per net (one 32 nm strap per 192 nm). This gives 0.218 ohm x I, so M7 alone
+allows about 96 mA per rail.
 
 We estimate 55 to 65 mW at the typical corner, which is 80 to 93 mA. Of this, 28 mW are the
 memories at 2 mW each. The bubble selection, the message output and the write-back lanes run every
 cycle and are counted at full duty. Only the VN and presort stages, active one cycle in eight, are
-counted as gated. M7 alone would drop 17 to 20 mV under a uniform load, and more in practice
+counted as gated. The estimate was made for two units and is kept as the grid's load until the
+first power run. M7 alone would drop 17 to 20 mV under a uniform load, and more in practice
 because the logic sits in the central band, where the drop is deepest. A sheet model of the
 floorplan (``design_review.rst``, row 2) gives about 23 mV (3.3%).
 
-The grid therefore adds M5 straps of 0.216 um every 2.16 um for each net (f = 0.1), running north to
-south over the whole core and the macros in parallel with M7, and M6 straps join M5 and M7. M5 has
-0.46 ohm per square, so the M5 part alone is 0.41 ohm x I, and together with M7 it comes to
-0.141 ohm x I, 13 mV at 93 mA. With the central load the same sheet model gives about 15 to
-18 mV. The
-M5 straps, with their spacing, take about a third of the M5 tracks.
+The M5 straps (f = 0.1) run in parallel with M7, and M6 joins the two. M5 has 0.46 ohm per square,
+so the M5 part alone is 0.42 ohm x I, and together with M7 it comes to 0.143 ohm x I, 13 mV at
+93 mA. With the central load the same sheet model gives about 15 to 18 mV. The M5 straps, with
+their spacing, take about a third of the M5 tracks.
 
 The memories count with the specification's 2 mW each. Sign-off adds this figure to the Liberty's
 own power, and the kit's view charges 1.345 pJ per clock edge on each of its two clocks (about
-5 mW a memory at 900 MHz). The flow and sign-off therefore read a copy of that Liberty, built at
-build time, with its power and leakage groups removed. The first power run must show about 28 mW of
-macro power.
+5 mW a memory at 900 MHz). The flow and sign-off therefore read a copy of that Liberty without its
+power and leakage groups, written at build time by ``scripts/memory_lib.py``. The first power run
+must show about 28 mW of macro power.
 
 Main sizes
 ==========
 
-These are estimates and the first synthesis fixes them.
-
 * Macros: 14 x 8.36 x 33.6 um = 3,932 um2 (the LEF size of ``fakeregfile_128x64``).
-* Standard cells: about 7,000 um2.
-* Core at 50%: 21,900 um2, so about 175 x 125 um at 1.4:1.
+* Standard cells: 8,292 um2 of cell outlines in the synthesized netlist with one unit.
+* Core target at 50%: (8,292 + 3,932) / 0.5 = 24,450 um2. The chosen core of 24,877 um2 is 1.7%
+  larger.
 * The die width is a multiple of 1.728 um, the least common multiple of the 0.192 um reserve period
   and the 0.054 um site, so the reserve and the sites line up at both edges. The height is a
   multiple of 8.64 um, the least common multiple of the 0.27 um row and the 0.064 um M6 pitch.
-  The floorplan script takes the cell area of the synthesized netlist and picks a die on these steps
-  within 2% of 1.4:1. At the estimate the nearest sizes at exactly 1.4:1 are 169.344 x 120.96 um
-  (53% utilization) and 181.44 x 129.6 um (47%).
+  190.080 x 138.240 um is 110 and 16 of these steps, 1.8% below 1.4:1.
 
 Cells and threshold voltages
 ============================
 
-* We plan about 50,000 placed instances. Synthesis is estimated at about 20,000 cells per CNU and
-  9,000 for the rest, 49,000 with two units. ``N_CNU`` is chosen after the first synthesis.
-* Flops and the clock tree use LVT, other cells RVT where slack allows. SLVT is at most 32% of
-  instances, counted by the project's own script.
+The specification plans about 50,000 placed instances, and the sign-off ceiling is 100,000
+synthesized cells. The plan estimated 20,000 cells per CNU and 9,000 for the rest. The first
+synthesis (slow corner, the full design, with only ``N_CNU`` changed) gave the following.
+
+======= ======== ========== ==========================
+N_CNU   cells    registers  cell area, synthesis (um2)
+======= ======== ========== ==========================
+1       57,305   12,248     12,152
+2       103,478  21,023     18,789
+3       149,046  29,800     25,434
+======= ======== ========== ==========================
+
+Each unit costs about 46,000 cells. We set ``N_CNU = 1``, the count nearest the planned 50,000
+placed instances. The first placement holds 64,974 cells, 3,961 tap cells and the 14 memories.
+
+Flops and the clock tree use LVT, other cells RVT where slack allows. SLVT is at most 32% of
+instances, counted by the project's own script. After the first placement, SLVT is 7.1% of the
+standard-cell instances.
 
 Timing targets
 ==============
@@ -641,8 +769,20 @@ core_rst_n, axi_rst_n           50% of the period (input)
 scan_in, scan_out               30% of the period
 ==============================  ====================================
 
-The demodulator sits next to the block, which sets the soft-input budget. Every input is driven
-by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+The delays count from the mean clock arrival at the block's registers. The demodulator sits next to
+the block, which sets the soft-input budget. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output is loaded with 10 fF.
+
+The first placement was timed at the slow corner with 5% derates, 35 ps setup uncertainty, the scan
+flops and clock gates in place, ideal clocks and wires estimated from placement. These are placement
+estimates, not sign-off figures.
+
+==========  ==========  ==========
+clock       WNS         TNS
+==========  ==========  ==========
+core_clk    +36.7 ps    0
+axi_clk     +377.6 ps   0
+==========  ==========  ==========
 
 Decoding performance
 ====================
@@ -655,7 +795,8 @@ frames through a Gaussian channel, but we have no error-rate figure to report.
 Status
 ======
 
-The RTL is not frozen. The code table, the common RTL packages and parts of the model are in place,
-while the units, the testbench and the flow are being written. No synthesis, layout or power run has
-been made, so every size, power and IR figure above is an estimate, and the cycle figures are planned
-values until the testbench measures them.
+The model, the RTL and the testbench are in place. The model's tests, every testbench run and the
+CNU unit test pass (see ``design_review.rst``). The design has been synthesized and placed once,
+and the placed netlist has been proved equal to the RTL. The clock tree, routing, extraction, the
+power and IR runs, DRC, LVS and the hand-off views have not been made, so the power and IR figures
+above are estimates and the timing figures are placement estimates.

@@ -14,4 +14,4 @@ place-1    b0f4209 detailed placement +36.7        0           not run not run  
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
-Cell areas exclude the 14 memories (3,853 um2).
+Cell areas exclude the 14 memories (3,853 um2 by their Liberty area, 3,932 um2 by their LEF outline).

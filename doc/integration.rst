@@ -1,0 +1,131 @@
+==========================
+ldpc_dec integration notes
+==========================
+
+``ldpc_dec`` is a GF(64) layered NB-LDPC decoder for the rate-5/6 code of 768 symbols, 3,840
+information bits a frame. It takes soft input from the demodulator on an AXI4-Stream port, returns
+decisions with a status beat on a second one, and is set up by software over AXI4-Lite with one
+interrupt line. The block is flat, holds 14 ``fakeregfile_128x64`` memories and measures
+190.080 x 138.240 um in the first placement. The SoC holds four instances.
+
+These notes cover what the top needs. The decoding rules and the floorplan are in
+``specification.rst``, and the port behaviour, the stream formats and the registers in
+``interface.rst``.
+
+Instantiation
+=============
+
+The top module is ``ldpc_dec`` with one parameter, ``N_CNU``, the number of check-node units. It
+defaults to 1, which is the configuration that is synthesized and laid out. ``N_CNU = 2`` doubles
+the decoding rate at about 46,000 more cells and would need its own layout and views.
+
+=========================  ======  ==========  ==========  ==========  ===============================
+port group                 pins    clock       edge        layer       use
+=========================  ======  ==========  ==========  ==========  ===============================
+``s_axis_llr_*``           99      core_clk    west        M4          soft input, 96-bit data
+``m_axis_dec_*``           67      core_clk    east        M4          decisions, 64-bit data
+``s_axil_*``, ``irq``      107     axi_clk     south       M5          registers and interrupt
+``core_clk``, ``axi_clk``  2       own         south       M5          clocks
+``core_rst_n``             1       core_clk    south       M5          core reset, active low
+``axi_rst_n``              1       axi_clk     south       M5          register reset, active low
+``scan_en``                1       static      south       M5          scan shift enable
+``scan_in``, ``scan_out``  16      both        south       M5          8 chains, bit 7 on axi_clk
+=========================  ======  ==========  ==========  ==========  ===============================
+
+The stream pins are spread 0.48 um apart about the middle of the west and east edges. The 128 south
+pins sit 0.192 um apart in a gap of the south memory row at the centre of the edge (x = 86.988 to
+111.372 um in the first placement). Pin positions follow the floorplan, so the LEF abstract of the
+delivered block is the reference.
+
+Clocks and resets
+=================
+
+core_clk runs at 900 MHz and axi_clk at 450 MHz. The two must come from one source, synchronous,
+with every rising edge of axi_clk on a rising edge of core_clk. The block has no synchronizers, and
+its crossings are timed as synchronous paths. Both clocks enter at the south centre.
+
+Both resets are synchronous and active low. The SoC releases each reset on its own clock. Either
+reset can be asserted alone. A core reset drops the frames in flight and keeps the registers, and an
+axi reset returns the registers to their defaults while the core finishes its frame.
+
+Port timing
+===========
+
+The block is timed with the following external delays, in both directions. They count from the mean
+clock arrival at the block's registers, so the top must meet them with its own clock tree and the
+block's insertion delay in view.
+
+==============================  ====================================
+ports                           external delay, each way
+==============================  ====================================
+soft input (``s_axis_llr_*``)   450 ps
+decisions (``m_axis_dec_*``)    500 ps
+AXI4-Lite and irq               1,000 ps
+core_rst_n, axi_rst_n           50% of the period (input)
+scan_in, scan_out               30% of the period
+==============================  ====================================
+
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF. Setup is
+timed at SS (0.63 V, 100 C) and hold also at FF (0.77 V, 0 C), with 5% OCV and 35 ps (setup) and
+8 ps (hold) of clock uncertainty.
+
+Power
+=====
+
+The block's own grid ends on M7, in straps one track (32 nm) wide on the two free tracks of every
+three. VSS lies at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um from the block origin
+(k = 0 to 967 in the first placement). VDD and VSS enter only at the north and south ends of these
+straps, where the block has its supply pins. The top must feed them there and nowhere along the
+straps.
+
+The top routes over the block on every third M7 track, at x = 0.016 + 0.192 m um from the block
+origin (m = 0, 1, 2, ...). The block leaves these tracks free, with no M7 or V6 shape within 48 nm of
+their centres. The stack ends at M7, with no M8 or M9.
+
+The IR budget of the block is 3% of 0.7 V, 21 mV per rail, from the strap ends to the cells. The
+drop of the chip grid up to the strap ends adds to it and must be budgeted at chip level.
+
+Scan
+====
+
+The block has 8 scan chains of ``SDFH`` flops. Chains 0 to 6 shift on core_clk and chain 7 on
+axi_clk, so no chain crosses a clock. scan_en must be held at 0 in functional mode. While scan_en is
+high the memories neither read nor write, and the clock gates are open.
+
+======  ==========  ======================
+chain   clock       flops, first placement
+======  ==========  ======================
+0 to 2  core_clk    1,728 each
+3       core_clk    1,729
+4, 5    core_clk    1,728 each
+6       core_clk    1,729
+7       axi_clk     151
+======  ==========  ======================
+
+Shift runs both clocks at 100 MHz. The longest chain sets the load at 1,729 cycles, 17.29 us.
+
+The ASAP7 scan flop has only an inverted output, so every flop inverts the data it passes on. A
+chain of odd length returns a flush pattern inverted, and one of even length returns it as sent. In
+the first placement chains 3, 6 and 7 invert.
+Flush patterns must be compared with the parity of each chain's length in the delivered netlist,
+because the chains are stitched anew at every placement and their lengths can change.
+
+Hand-off views
+==============
+
+The block will be delivered with the views below. None has been produced yet. They come with the
+first full pass to GDS.
+
+==========================  =========================================================================
+view                        content
+==========================  =========================================================================
+GDS                         the block layout
+LEF abstract                outline, pins and obstructions, with the reserved M7 tracks left open
+Liberty                     the block timing model at the slow (SS) and fast (FF) corners
+netlist                     the final Verilog netlist with the scan chains
+SPEF                        extracted parasitics of the routed block
+SDC                         the block constraints for the functional and shift modes
+==========================  =========================================================================
+
+The kit provides no layout for ``fakeregfile_128x64``, only its LEF, Liberty and a simulation model,
+so the memory cells in the block's GDS are empty.

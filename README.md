@@ -25,7 +25,7 @@ sign-off run are not done yet.
 | iteration | <= 560 cycles (two units) | 1054 cycles with one unit (open) | testbench +test=workload at b0f4209 |
 | round trip | <= 24 cycles | 22 cycles | same |
 | check interval | <= 8 cycles | 8 cycles | same |
-| throughput, 16 frames of the workload | | 1043 Mbit/s (mean 3.4 iterations) | same |
+| throughput, 16 frames of the workload | | 1043 Mbit/s (mean 3.1 iterations) | same |
 | placed instances | about 50,000 | 64,974 cells, 3,961 taps, 14 memories | placement at b0f4209 |
 | synthesized cells | ceiling 100,000 (locked) | 57,305 | synthesis at b0f4209 |
 | SLVT share | <= 32% of instances | 7.1% after placement | placement at b0f4209 |
