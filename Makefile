@@ -18,7 +18,7 @@ cases-check:
 
 # UNIT TESTS
 cnu-test:
-	$(MAKE) -C tests/cnu
+	CNU_BUILD=build/cnu-test bash tests/cnu/run.sh
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
