@@ -70,7 +70,8 @@
       "+test=duplicate",
       "+test=malformed",
       "+test=partial",
-      "+test=slots_busy"
+      "+test=slots_busy",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

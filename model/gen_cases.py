@@ -7,8 +7,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ldpc import frames  # noqa: E402
+from ldpc import cnu, frames  # noqa: E402
 from ldpc.decoder import decode  # noqa: E402
+from ldpc.words import COST_LIMIT, unpack_message  # noqa: E402
 from ldpc.stream import input_beats, output_packet  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -28,6 +29,8 @@ CASES = [
      "exercises": "dropped short, long and one-beat frames between good frames"},
     {"name": "partial", "seed": 110, "frames": 12, "max_iter": 2, "ebn0_db": 3.5,
      "exercises": "decisions after two iterations, which show every cost of the first layers"},
+    {"name": "saturate", "seed": 111, "frames": 2, "max_iter": 10, "wrong_bits": 60,
+     "exercises": "VN costs above 255 after the subtraction, held at 255 by the normalization"},
 ]
 
 
@@ -97,6 +100,59 @@ def build_fullscale(case, rng):
     return beats, packets, results, f"{redrawn} frames redrawn"
 
 
+def vn_overflows(frame, max_iter):
+    # Counts VN updates whose normalized cost passes 255, and decodes once more with that cost
+    # wrapped to 8 bits. Only frames whose decisions the wrap would change are worth keeping.
+    overflows = 0
+
+    def observe(entry):
+        nonlocal overflows
+        if entry.old_message is None:
+            return
+        slots = unpack_message(entry.old_message)
+        for column, word in enumerate(entry.words_in):
+            raw = cnu.vn_update(entry.layer, column, word, slots).raw
+            if max(raw) - min(raw) > COST_LIMIT:
+                overflows += 1
+
+    exact_update = cnu.vn_update
+
+    def wrapped_update(layer, column, word, old_slots):
+        lane = exact_update(layer, column, word, old_slots)
+        least = min(lane.raw)
+        order = sorted(range(len(lane.raw)), key=lambda index: (lane.raw[index], index))
+        return lane._replace(costs=tuple((lane.raw[index] - least) & 0xFF for index in order))
+
+    decoded = decode(frame, max_iter=max_iter, observer=observe)
+    cnu.vn_update = wrapped_update
+    try:
+        wrapped = decode(frame, max_iter=max_iter)
+    finally:
+        cnu.vn_update = exact_update
+    return decoded, overflows, wrapped.decisions != decoded.decisions
+
+
+def build_saturate(case, rng):
+    chosen = []
+    results = []
+    redrawn = 0
+    overflows = 0
+    while len(chosen) < case["frames"]:
+        _, frame = frames.full_scale_frame(rng, case["wrong_bits"])
+        decoded, count, telling = vn_overflows(frame, case["max_iter"])
+        if count and telling:
+            chosen.append(frame)
+            results.append(decoded)
+            overflows += count
+        else:
+            redrawn += 1
+    packets = []
+    for number, decoded in enumerate(results):
+        packets += output_packet(decoded, number)
+    beats = [beat for frame in chosen for beat in frame_beats(frame)]
+    return beats, packets, results, f"{overflows} VN updates above 255, {redrawn} frames redrawn"
+
+
 def build_duplicate(case, rng):
     beats = []
     packets = []
@@ -163,6 +219,7 @@ BUILDERS = {
     "noisy": build_noisy,
     "malformed": build_malformed,
     "partial": build_partial,
+    "saturate": build_saturate,
 }
 
 
@@ -181,6 +238,8 @@ def settings_text(case):
         words.append("frames that miss the sent codeword redrawn")
     if case["name"] == "fullscale":
         words.append("frames without cost saturation redrawn")
+    if case["name"] == "saturate":
+        words.append("frames without a telling VN cost above 255 redrawn")
     words += [f"max_iter {case['max_iter']}", "early stop on"]
     return ", ".join(words)
 

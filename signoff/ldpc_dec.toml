@@ -39,6 +39,12 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "registers are word aligned, and no register field uses these data bits or upper byte strobes"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "sched"
+text = ["default: begin"]
+reason = "state takes only IDLE, ISSUE and DRAIN, from its reset and from every assignment, so the fourth code of its two bits never occurs"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -437,6 +437,7 @@ module ldpc_dec_tb;
   logic irq_was_high = 1'b0;
   int irq_rises = 0;
   int unsigned irq_rise_edge = 0;    // axi edge after which irq last rose
+  int unsigned irq_rise_cycle = 0;   // core edge after which irq last rose
 
   task automatic sample_cycle();
     int unsigned stamp;
@@ -474,6 +475,7 @@ module ldpc_dec_tb;
     if (irq === 1'b1 && !irq_was_high) begin
       irq_rises++;
       irq_rise_edge = axi_cycle;
+      irq_rise_cycle = cycle;
     end
     irq_was_high = irq === 1'b1;
 
@@ -1046,6 +1048,16 @@ module ldpc_dec_tb;
     @(negedge core_clk);
   endtask
 
+  // The port is sampled low at exactly one edge, so the core is held in reset for one cycle.
+  task automatic one_cycle_core_reset();
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    expect_none();
+    expect_one(ABORT_BEAT, '1, "status after a one-cycle core reset", 0);
+    packet_beats = 0;
+  endtask
+
   task automatic run_reset_core();
     int first_frame;
     int frames;
@@ -1058,6 +1070,16 @@ module ldpc_dec_tb;
     int decoded;
     int unsigned start;
     logic [31:0] decoded_before;
+    logic [31:0] dropped_before;
+    int sequence_number;
+    int target;
+    int quick;
+    int unsigned rise_offset;
+    int unsigned reset_edge;
+    int rises;
+    int first_counted;
+    int packets_before;
+    logic [31:0] status;
 
     find_case("workload", first_frame, frames, first_packet, count);
     write_register(REG_IRQ_ENABLE, 32'h3);
@@ -1113,8 +1135,85 @@ module ldpc_dec_tb;
     $display("INFO core reset at cycle %0d with %0d beats of a packet out", cycle + 1, packet_beats);
     pulse_core_reset(release_cycle, restarted, cut);
     wait_drained("decisions after the second core reset");
-    expect_register(REG_FRAMES_DECODED, decoded + restarted, "after the second core reset");
+    decoded += restarted;
+    expect_register(REG_FRAMES_DECODED, decoded, "after the second core reset");
     expect_register(REG_FRAMES_DROPPED, 32'h1 + cut, "after the second core reset");
+
+    // resets around the tlast of a short frame
+    // The reset is sampled at the edge that takes beat 4 (offset -1), the tlast on beat 5 (offset 0), or one or
+    // two edges after the tlast. A tlast taken up to that edge raises its drop before the reset acts, and a
+    // frame cut earlier leaves its tlast to a one-beat frame after the release, so each case counts one drop.
+    for (int offset = -1; offset <= 2; offset++) begin
+      read_register(REG_FRAMES_DROPPED, dropped_before);
+      target = offset < 0 ? 4 : 5;
+      sequence_number = send_frame(first_frame + 7, 6, $sformatf("short frame, reset offset %0d", offset));
+      start = cycle;
+      forever begin
+        @(negedge core_clk);
+        #(quarter_ns / 2.0);
+        if (s_axis_llr_tvalid && s_axis_llr_tready === 1'b1 && sequence_taken[sequence_number] == target)
+          break;
+        if (cycle - start > 2000)
+          bench_fail($sformatf("time-out waiting for beat %0d of the short frame", target));
+      end
+      if (offset > 0)
+        wait_cycles(offset);
+      pulse_core_reset(release_cycle, restarted, cut);
+      if (restarted != 0 || cut != (offset < 0))
+        report_error($sformatf("reset offset %0d: %0d frames restarted and %0d cut", offset, restarted, cut));
+      wait_drained($sformatf("the short frame around a core reset at offset %0d", offset));
+      wait_cycles(10);
+      expect_register(REG_FRAMES_DROPPED, dropped_before + 1,
+                      $sformatf("short frame around a core reset at offset %0d", offset));
+    end
+    expect_register(REG_FRAMES_DECODED, decoded, "after the resets around a short frame");
+
+    // one-cycle resets before a done event
+    // A frame sent from an idle decoder at one schedule phase decides at the same cycle every time. The first
+    // gives the core edge after which irq rises, and the next ones meet a one-cycle reset 8 to 1 edges ahead
+    // of it. A frame decided before the reset acts is counted and one that it cuts off is not, so along the
+    // sweep the count may switch on once and never off again.
+    quick = 0;
+    for (int p = 0; p < count; p++)
+      if (packet_status(first_packet + p) % 32 < packet_status(first_packet + quick) % 32)
+        quick = p;
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    write_register(REG_IRQ_STATUS, 32'h3);
+    rises = irq_rises;
+    send_aligned(first_frame + quick, first_packet + quick, 0, sequence_number);
+    wait_irq_rises(rises + 1, "done of the reference frame");
+    rise_offset = irq_rise_cycle - sequence_first_cycle[sequence_number];
+    wait_drained("the reference frame");
+    decoded++;
+    first_counted = 0;
+    for (int lead = 8; lead >= 1; lead--) begin
+      write_register(REG_IRQ_STATUS, 32'h3);
+      packets_before = packets;
+      send_aligned(first_frame + quick, first_packet + quick, 0, sequence_number);
+      reset_edge = sequence_first_cycle[sequence_number] + rise_offset - lead;
+      while (cycle + 1 < reset_edge)
+        @(negedge core_clk);
+      if (packets != packets_before || packet_beats != 0)
+        report_error($sformatf("decisions out before a one-cycle core reset %0d edges ahead of the done event", lead));
+      one_cycle_core_reset();
+      wait_drained($sformatf("the status beat after a one-cycle core reset %0d edges ahead of the done event", lead));
+      wait_cycles(20);
+      read_register(REG_IRQ_STATUS, status);
+      expect_register(REG_FRAMES_DECODED, decoded + status[0],
+                      $sformatf("one-cycle core reset %0d edges ahead of the done event", lead));
+      if (verbose)
+        $display("INFO one-cycle core reset at edge %0d, %0d ahead of the done event: counted %0d", reset_edge, lead,
+                 status[0]);
+      if (first_counted != 0 && !status[0])
+        report_error($sformatf("frame not counted with a one-cycle core reset %0d edges ahead of the done event, but counted at %0d",
+                               lead, first_counted));
+      if (first_counted == 0 && status[0])
+        first_counted = lead;
+      decoded += status[0];
+    end
+    if (first_counted == 0 || first_counted == 8)
+      report_error($sformatf("one-cycle core resets 8 to 1 edges ahead of the done event: the first counted frame at %0d",
+                             first_counted));
   endtask
 
   // AXI RESET
@@ -1238,12 +1337,24 @@ module ldpc_dec_tb;
     int count;
     int taken;
     int unsigned start;
+    int order [0:3];
 
+    // The slowest frame goes first and the quickest second. The second is then decided while the first is
+    // held, and a status beat that took the result of the frame behind it would show.
     find_case("workload", first_frame, frames, first_packet, count);
+    order = '{0, 1, 2, 3};
+    for (int p = 0; p < count; p++)
+      if (packet_status(first_packet + p) % 32 > packet_status(first_packet + order[0]) % 32)
+        order[0] = p;
+    for (int p = 0; p < count; p++)
+      if (packet_status(first_packet + p) % 32 < packet_status(first_packet + order[1]) % 32)
+        order[1] = p;
+    if (packet_status(first_packet + order[0]) % 32 == packet_status(first_packet + order[1]) % 32)
+      bench_fail("every workload frame takes the same number of iterations");
     hold_decisions = 1'b1;
     for (int f = 0; f < 4; f++) begin
-      void'(send_whole(first_frame + f));
-      expect_packet(first_packet + f, f, packet_name[first_packet + f]);
+      void'(send_whole(first_frame + order[f]));
+      expect_packet(first_packet + order[f], f, packet_name[first_packet + order[f]]);
     end
 
     wait_taken(1, FRAME_BEATS, "the second frame to load");
@@ -1253,7 +1364,8 @@ module ldpc_dec_tb;
       if (cycle - start > 40000)
         bench_fail("no decision beat offered while the decisions were held off");
     end
-    wait_cycles(2000);
+    wait_cycles(3000);
+    expect_register(REG_FRAMES_DECODED, 32'h2, "the second frame decided while the first is held");
     if (sequence_taken[2] != 0)
       report_error($sformatf("%0d beats of the third frame taken while both slots were busy", sequence_taken[2]));
     if (m_axis_dec_tvalid !== 1'b1)
@@ -1289,6 +1401,36 @@ module ldpc_dec_tb;
                               input logic [1:0] response_want, input logic [31:0] read_want, input string what);
     post_write(address, write_data, strobe, 1'b1, response_want, what);
     post_read(address, 1'b1, 1'b1, response_want, read_want, what);
+  endtask
+
+  // A read and a write of one address offered in one axi cycle are taken at the same edge, and the
+  // read returns the value from before the write.
+  task automatic collide(input logic [11:0] address, input logic [31:0] write_data, input logic [3:0] strobe,
+                         input logic [1:0] response_want, input logic [31:0] read_want, input string what);
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+
+    axi_point();
+    fork
+      axil_read(address, read_data, read_response);
+      axil_write(address, write_data, strobe, write_response);
+    join
+    if (read_accept_cycle != write_accept_cycle)
+      report_error($sformatf("%0s: read and write of %0s offered together were taken at axi edges %0d and %0d", what,
+                             register_name(address), read_accept_cycle, write_accept_cycle));
+    if (read_data !== read_want || read_response !== response_want || write_response !== response_want)
+      report_error($sformatf("%0s: %0s read beside a write of %h gave %h (read %b, write %b), expected %h (%b)",
+                             what, register_name(address), write_data, read_data, read_response, write_response,
+                             read_want, response_want));
+  endtask
+
+  task automatic collide_read_only(input logic [11:0] address, input string what);
+    logic [31:0] data;
+
+    read_register(address, data);
+    collide(address, ~data, 4'hF, RESP_OKAY, data, what);
+    expect_register(address, data, {what, ", after the write"});
   endtask
 
   // Offer one frame at a fixed phase of the core schedule, so that repeated frames see equal timing.
@@ -1332,7 +1474,7 @@ module ldpc_dec_tb;
     logic [1:0] read_response;
     logic [1:0] write_response;
     logic [63:0] status;
-    logic [11:0] unmapped [0:4];
+    logic [11:0] unmapped [0:7];
 
     find_case("workload", first_frame, frames, first_packet, count);
 
@@ -1379,11 +1521,25 @@ module ldpc_dec_tb;
     unmapped[2] = 12'h404;
     unmapped[3] = 12'h80C;
     unmapped[4] = 12'hFFC;
-    for (int i = 0; i < 5; i++)
+    unmapped[5] = 12'h03C;
+    unmapped[6] = 12'h040;
+    unmapped[7] = 12'h804;
+    for (int i = 0; i < 8; i++)
       access_check(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped address");
     expect_register(REG_CTRL, CTRL_DEFAULT, "after unmapped writes");
     expect_register(REG_IRQ_ENABLE, 32'h0, "after unmapped writes");
     expect_register(REG_IRQ_STATUS, 32'h0, "after unmapped writes");
+
+    // byte address bits [1:0]
+    post_write(REG_CTRL | 12'h2, 32'h0000_0013, 4'hF, 1'b1, RESP_OKAY, "CTRL at byte 2");
+    expect_register(REG_CTRL | 12'h3, 32'h0000_0013, "CTRL read at byte 3");
+    post_write(REG_IRQ_ENABLE | 12'h1, 32'h0000_0001, 4'hF, 1'b1, RESP_OKAY, "IRQ_ENABLE at byte 1");
+    expect_register(REG_IRQ_ENABLE | 12'h2, 32'h0000_0001, "IRQ_ENABLE read at byte 2");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    post_read(REG_ID | 12'h3, 1'b1, 1'b1, RESP_OKAY, ID_VALUE, "ID read at byte 3");
+    post_read(REG_PERF_CHECK_INTERVAL | 12'h3, 1'b1, 1'b1, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL read at byte 3");
+    post_read(12'h02B, 1'b1, 1'b1, RESP_SLVERR, 32'h0, "unmapped read at byte 3 of 0x028");
+    write_register(REG_CTRL, CTRL_DEFAULT);
 
     // held responses
     response_delay = 3;
@@ -1404,6 +1560,18 @@ module ldpc_dec_tb;
       report_error($sformatf("CTRL read beside its write gave %h (%b), expected the old value 00000107",
                              read_data, read_response));
     expect_register(REG_CTRL, CTRL_DEFAULT, "after the write beside a read");
+    collide(REG_IRQ_ENABLE, 32'h3, 4'hF, RESP_OKAY, 32'h0, "IRQ_ENABLE collision");
+    expect_register(REG_IRQ_ENABLE, 32'h3, "after the write beside a read");
+    collide(REG_IRQ_ENABLE, 32'h0, 4'h1, RESP_OKAY, 32'h3, "IRQ_ENABLE collision");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "after the write beside a read");
+    collide(REG_IRQ_STATUS, 32'h3, 4'hF, RESP_OKAY, 32'h0, "IRQ_STATUS collision with nothing set");
+    collide(REG_ID, 32'h0, 4'hF, RESP_OKAY, ID_VALUE, "ID collision");
+    expect_register(REG_ID, ID_VALUE, "after the write beside a read");
+    collide(12'h028, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped collision");
+    collide(12'hFFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped collision");
+    expect_register(REG_CTRL, CTRL_DEFAULT, "after the unmapped collisions");
+    if (irq !== 1'b0)
+      report_error("irq high after the register collisions");
 
     // IRQ_STATUS clear against a done event
     // Frames sent from an idle decoder at one schedule phase take equal times. The first gives the axi
@@ -1479,7 +1647,11 @@ module ldpc_dec_tb;
       if (irq !== (enable != 0))
         report_error($sformatf("irq %b with IRQ_STATUS 3 and IRQ_ENABLE %0d", irq, enable));
     end
-    write_register(REG_IRQ_STATUS, 32'h1);
+    post_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, 1'b1, RESP_OKAY, "IRQ_STATUS upper bytes");
+    expect_register(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS write with byte 0 off");
+    post_write(REG_IRQ_STATUS, 32'h0, 4'hF, 1'b1, RESP_OKAY, "IRQ_STATUS zeros");
+    expect_register(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS write of zeros");
+    collide(REG_IRQ_STATUS, 32'h1, 4'hF, RESP_OKAY, 32'h3, "IRQ_STATUS clear of done");
     expect_register(REG_IRQ_STATUS, 32'h2, "done cleared alone");
     write_register(REG_IRQ_ENABLE, 32'h1);
     axi_points(2);
@@ -1527,6 +1699,15 @@ module ldpc_dec_tb;
     read_register(REG_PERF_ITERATION, data);
     if (data == 0)
       report_error("PERF_ITERATION still 0 after seven frames");
+    collide_read_only(REG_FRAMES_DECODED, "FRAMES_DECODED collision");
+    collide_read_only(REG_FRAMES_DROPPED, "FRAMES_DROPPED collision");
+    collide_read_only(REG_LAST_FRAME, "LAST_FRAME collision");
+    collide_read_only(REG_PERF_ITERATION, "PERF_ITERATION collision");
+    collide_read_only(REG_PERF_ROUND_TRIP, "PERF_ROUND_TRIP collision");
+    collide_read_only(REG_PERF_CHECK_INTERVAL, "PERF_CHECK_INTERVAL collision");
+    collide(REG_CTRL, 32'h0000_0005, 4'h1, RESP_OKAY, CTRL_DEFAULT, "CTRL collision, byte 0");
+    expect_register(REG_CTRL, 32'h0000_0105, "after the byte 0 write beside a read");
+    write_register(REG_CTRL, CTRL_DEFAULT);
   endtask
 
   // MAIN
@@ -1548,6 +1729,7 @@ module ldpc_dec_tb;
       "duplicate": needed = '{"duplicate"};
       "malformed": needed = '{"malformed"};
       "partial": needed = '{"partial"};
+      "saturate": needed = '{"saturate"};
       default: needed = '{"workload"};
     endcase
     foreach (needed[i])
@@ -1565,6 +1747,7 @@ module ldpc_dec_tb;
       "duplicate": run_case("duplicate", CTRL_DEFAULT, 0, 100);
       "malformed": run_malformed();
       "partial": run_case("partial", CTRL_PARTIAL, 0, 100);
+      "saturate": run_case("saturate", CTRL_DEFAULT, 10, 80);
       "slots_busy": run_slots_busy();
       default: bench_fail("unknown test");
     endcase
