@@ -22,7 +22,7 @@ cnu-test:
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early:

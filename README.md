@@ -39,7 +39,7 @@ Closed in this state:
 
 - Reference model with 64 tests, and generated test vectors (`model/`, `tests/cases/`).
 - Full RTL at the specification's size, one module per file (`rtl/`).
-- Self-checking testbench with eleven runs, all passing in Verilator and in the four-state simulator
+- Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator, 100% line and branch coverage
   (`tb/ldpc_dec_tb.sv`), and a bit-exact unit test of the check-node unit (`tests/cnu/`).
 - Constraints by mode (`constraints/`), synthesis, the seven-layer platform, floorplan, pins, power grid,
   scan insertion and placement (`flow/`, `tools/`), the equivalence check of the placed netlist against the RTL,
@@ -59,7 +59,7 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated files up to date, check-node unit test, sign-off's lock, design, bench and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model tests, generated files up to date, check-node unit test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make test` | model tests, generated files and the check-node unit test only |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, grid, scan and placement into `build/layout/` |
