@@ -30,6 +30,19 @@ early:
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
+
+# HAND-OVER CHECKS
+DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
+GDS ?= build/layout/final/ldpc_dec.gds
+
+.PHONY: slvt-share gds-check
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --def $(DEF)
+
+gds-check:
+	$(PYTHON) scripts/check_gds.py $(GDS)
 
 test: model-test cases-check cnu-test
 
