@@ -23,7 +23,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SKIP_REPORT_METRICS=1 \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: platform floorplan place place-ci picture floorplan-check check-floorplan layout-clean
+.PHONY: platform floorplan place place-ci cts route final gds eco picture floorplan-check check-floorplan layout-clean
 
 # PLATFORM
 platform: $(LAYOUT_PLATFORM)
@@ -39,7 +39,9 @@ $(LAYOUT_MEMORY): scripts/memory_lib.py
 # layout scripts change. Any such change starts the layout from its first stage.
 LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
-LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
+  flow/route_layers.tcl flow/route_report.tcl flow/final_report.tcl flow/eco.tcl
+LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(LAYOUT_SCRIPTS)
 	rm -rf $(LAYOUT_RESULTS) $(abspath $(LAYOUT_DIR))/orfs/logs $(abspath $(LAYOUT_DIR))/orfs/reports
@@ -65,6 +67,82 @@ place place-ci: $(LAYOUT_INPUTS)
 	rm -f $(LAYOUT_DIR)/3_5_place_dp.status
 	PLACE_STAGE=3_5_place_dp PLACE_LEGAL=1 $(LAYOUT_REPORT) RUN_LOG_NAME_STEM=place_report
 	grep -qx pass $(LAYOUT_DIR)/3_5_place_dp.status
+
+# BACK END
+# The back-end stages read flow/backend.mk, which adds both corners and the stage settings to
+# the placement settings. Each stage restarts from the database that the one before it saved,
+# so a change to a stage's own settings or scripts reruns only that stage and those after it.
+# The tree builder's options are given whole because CTS_ARGS replaces the flow's own. The
+# skew bound keeps the builder from spending skew on timing.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+LAYOUT_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/backend.mk) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+  MEMORY_LIB=$(abspath $(LAYOUT_MEMORY)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  SKIP_REPORT_METRICS=1 \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+LAYOUT_PLACED = $(LAYOUT_RESULTS)/3_place.odb
+LAYOUT_CTS    = $(LAYOUT_RESULTS)/4_cts.odb
+LAYOUT_ROUTED = $(LAYOUT_RESULTS)/5_route.odb
+LAYOUT_FINAL  = $(LAYOUT_DIR)/final
+LAYOUT_ECO    = $(LAYOUT_DIR)/eco
+
+$(LAYOUT_PLACED): $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) place
+
+cts: $(LAYOUT_CTS)
+
+$(LAYOUT_CTS): $(LAYOUT_PLACED) flow/backend.mk flow/cts.mk flow/constraints.tcl flow/stage_reports.tcl \
+               flow/cts_prepare.tcl flow/cts_repair.tcl
+	$(LAYOUT_BACKEND) do-4_1_cts do-4_cts
+
+route: $(LAYOUT_ROUTED)
+
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_report.tcl
+	$(LAYOUT_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The DEF is written before extraction, which drops the router's patches, and the GDS is
+# streamed from the flow's results folder because the layer file finds the LEFs from there.
+final gds: $(LAYOUT_FINAL)/ldpc_dec.gds
+
+$(LAYOUT_FINAL)/ldpc_dec.gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.tcl
+	$(LAYOUT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/ldpc_dec.def
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL)/ldpc_dec.odb
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/ldpc_dec.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_FINAL)/ldpc_dec.sdc
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# ECO
+# A round on the final database, in a flow variant of its own. Sign-off's parasitics are used
+# where its timing run left them. The repair is held to steps that change few cells.
+ECO_SIGNOFF ?= build/signoff/layout-timing
+ECO_ROUTE_ARGS ?=
+ECO_RESULTS  = $(abspath $(LAYOUT_DIR))/orfs/results/asap7/ldpc_dec/eco
+ECO_FLOW     = $(LAYOUT_BACKEND) FLOW_VARIANT=eco
+
+eco: $(LAYOUT_ECO)/ldpc_dec.gds
+
+$(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl
+	rm -f $(ECO_RESULTS)/eco.status
+	$(ECO_FLOW) ECO_SOURCE=$(LAYOUT_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
+	  ECO_REPAIR_ARGS="-few_cells" ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	grep -qx pass $(ECO_RESULTS)/eco.status
+	$(ECO_FLOW) do-gds
+	mkdir -p $(LAYOUT_ECO)
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_ECO)/ldpc_dec.def
+	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_ECO)/ldpc_dec.odb
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_ECO)/ldpc_dec.v
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_ECO)/ldpc_dec.sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # CHECKS AND PICTURE
 LAYOUT_LEFS = $(foreach flavour,L R SL,$(LAYOUT_DIR)/platform/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
