@@ -108,7 +108,8 @@ proc port_net {block name} {
 }
 
 set flavour [dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_$flavour]
+set scan_enable [port_net $block scan_en]
 
 set chain 0
 foreach members $chains {
@@ -128,7 +129,8 @@ foreach members $chains {
   }
 
   # The RTL ties scan_out low. Its tie cell goes, and the last flop drives the port through
-  # a buffer, because its QN may already drive another port.
+  # an AND with scan_en, so the port stays low in functional mode as in the RTL instead of
+  # showing the last flop, which has no reset.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_term getNet]
   if {$tied ne "NULL"} {
@@ -143,12 +145,13 @@ foreach members $chains {
   }
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   $out_term connect $out_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
   lassign [[lindex $members end 0] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   puts "scan stitch: chain $chain, [llength $members] flops"
   incr chain

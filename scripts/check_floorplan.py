@@ -438,10 +438,11 @@ def check_scan(report, design, lef_pins, chains):
         return found
 
     def reaches_port(net, port, seen):
+        # The port gate is an AND with scan_en, which passes the chain in shift mode
         if ("PIN", port) in design.nets.get(net, []):
             return True
         for component, pin in design.nets.get(net, []):
-            if re.match(r"^(BUF|INV|HB|CKINV)", masters.get(component, "")) and pin == "A" and component not in seen:
+            if re.match(r"^(BUF|INV|HB|CKINV|AND2)", masters.get(component, "")) and pin == "A" and component not in seen:
                 seen.add(component)
                 out = pin_net.get((component, "Y"))
                 if out and reaches_port(out, port, seen):

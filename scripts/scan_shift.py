@@ -13,6 +13,7 @@ SETTLE = 64                 # cycles kept past the longest chain in each phase
 FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+PORT_GATE = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|SDF|ASYNC)\w*_ASAP7_75t_\w+$")
 
 
@@ -109,6 +110,9 @@ def trace(netlist, top):
                 elif pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
                     step = 1 if INVERTER.match(cell) else 0
                     stack.append((nets.find(pins["Y"]), inversions + step))
+                elif pin == "A" and "Y" in pins and PORT_GATE.match(cell):
+                    # the port gate ANDs the chain with scan_en, which is high in shift mode
+                    stack.append((nets.find(pins["Y"]), inversions))
         return found
 
     chains = []

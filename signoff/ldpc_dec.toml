@@ -60,3 +60,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 mode = "func"
 sources.VDD = [["M7", 2.256, 0.0], ["M7", 2.256, 172.8], ["M7", 236.304, 0.0], ["M7", 236.304, 172.8]]
 sources.VSS = [["M7", 2.192, 0.0], ["M7", 2.192, 172.8], ["M7", 236.240, 0.0], ["M7", 236.240, 172.8]]
+
+# SEVEN-LAYER PLATFORM
+# The layout is made with the build-time copy of the kit's technology LEF that drops M8, M9,
+# V7 and V8, so sign-off reads the same views.
+[platform]
+lef = ["build/layout/platform/lef/asap7_tech_1x_201209.lef",
+       "build/layout/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/layout/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/layout/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
