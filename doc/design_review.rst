@@ -86,8 +86,9 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - The memory model returns the old word and never stops. The wrapper's assertion is armed only
        after the first reset and with scan_en low, and the memory enables are held off in shift.
      - The sign-off gate-level simulation from random and all-ones starts, and the scan-shift
-       simulation.
-     - Not run.
+       simulation (``make scan-shift``).
+     - Passes on the synthesized netlist from three random starts and all ones. The scan-shift
+       simulation passes on the placed netlist. The final netlist does not exist yet.
    * - 8
      - With one CNU an iteration takes about 1,060 cycles, which the 560-cycle goal rejects, though
        one unit is allowed. A cells ceiling of 100,000 lets synthesis reach 150,000 cells.
@@ -109,7 +110,9 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        write enable.
      - bench_round_trip_cycles, read from PERF_ROUND_TRIP in +test=workload. The hold-buffer count
        after clock tree synthesis.
-     - Round trip measured, 22 cycles. Clock tree not run.
+     - Round trip measured, 22 cycles. After the clock tree and hold repair 2,234 hold buffers
+       (runs/2026-12-21-clock-tree-and-global-route.rst), and most memories lead their input
+       registers by 23 to 31 ps, short of the planned 40 ps.
    * - 10
      - A value that the posterior did not keep comes back with the default VN cost. The next
        subtraction of the other layer's default makes its cost negative, and it wrongly becomes the

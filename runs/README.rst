@@ -8,10 +8,14 @@ clocks, so they are estimates until the routed, extracted run.
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 Run        Commit  Stage reached      WNS (ps)     TNS (ps)    Hold    Overflow  DRC        Area (um2)   Record
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
-synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789 cells ``2026-12-21-first-synthesis.rst``
-synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152 cells ``2026-12-21-first-synthesis.rst``
-place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248 cells ``2026-12-21-first-placement.rst``
+synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789       ``2026-12-21-first-synthesis.rst``
+synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152       ``2026-12-21-first-synthesis.rst``
+place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248       ``2026-12-21-first-placement.rst``
+cts-1      a82c618 clock tree, repair +29.3        0           +10.2   n/a       n/a        n/a          ``2026-12-21-clock-tree-and-global-route.rst``
+route-1    a82c618 global route fails n/a          n/a         n/a     393,048   not run    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
+trial-35   a82c618 capped detailed    +9.2 (s/o)   n/a         -6.6    215,692   347,181    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
-Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
+Hold is the worst hold slack at the fast corner (FF). The run trial-35 is a 35% utilization die made only to
+exercise the back-end scripts; its slack comes from sign-off on shorted wiring. Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
 Cell areas exclude the 14 memories (3,853 um2 by their Liberty area, 3,932 um2 by their LEF outline).
