@@ -353,8 +353,13 @@ software clears the status bit or the enable bit, or until an axi reset.
 
 Events from the core cross as pulses of exactly two core cycles, so each is seen by exactly one axi
 edge and counted once. An event that is raised before a core reset takes effect still finishes its
-pulse and is counted. An event that reaches the axi side while it is in reset is not counted and
-sets no status bit.
+pulse and is counted. Counted at the edge E0 that first samples core_rst_n low, this means:
+
+* a dropped frame whose tlast is accepted at E0 or earlier is counted as dropped,
+* a frame counts as decoded only if the core raised its done event before E0, and a frame that would
+  have been done at E0 is lost with the other frames in flight.
+
+An event that reaches the axi side while it is in reset is not counted and sets no status bit.
 
 Resets
 ======
