@@ -796,7 +796,15 @@ Status
 ======
 
 The model, the RTL and the testbench are in place. The model's tests, every testbench run and the
-CNU unit test pass (see ``design_review.rst``). The design has been synthesized and placed once,
-and the placed netlist has been proved equal to the RTL. The clock tree, routing, extraction, the
-power and IR runs, DRC, LVS and the hand-off views have not been made, so the power and IR figures
-above are estimates and the timing figures are placement estimates.
+CNU unit test pass (see ``design_review.rst``). The design has been synthesized, placed and given
+its clock tree, and the placed netlist has been proved equal to the RTL.
+
+Global routing fails on the die derived above: the netlist asks for about 85% of the M2 to M6 tracks
+before any detailed-routing margin, and neither a die at 35% utilization nor a looser check-node
+region brings the overflow near zero (``runs/2026-12-21-clock-tree-and-global-route.rst``). The
+check-node unit's datapath, whose VN and write-back lanes and presort switch each carry twelve full
+candidate sets, sets that demand. We therefore do not freeze the RTL yet: the next step is to cut
+the unit's wiring, or to agree a larger outline, and that change of architecture will be reviewed
+like the plan. Extraction, the power and IR runs, DRC, LVS and the hand-off views need a routed
+layout and have not been made, so the power and IR figures above are estimates and the timing
+figures are placement and clock-tree estimates.
