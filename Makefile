@@ -3,7 +3,7 @@ PYTHON ?= python3
 JOBS ?= 4
 SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 
-.PHONY: all ci test model-test cases-check cnu-test bench-ci signoff-ci early floorplan-check signoff clean
+.PHONY: all ci test model-test cases-check cnu-test bench-ci early signoff clean
 
 all: place
 
@@ -47,6 +47,16 @@ gds-check:
 test: model-test cases-check cnu-test
 
 ci: test bench-ci place-ci equiv-placed early floorplan-check
+
+# WHOLE SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldpc_dec || status=1; \
+	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -29,7 +29,6 @@ export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # MACROS
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export MACRO_CHANNEL        = 15.0
 export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
@@ -51,7 +50,7 @@ export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.46
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl

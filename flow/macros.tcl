@@ -74,6 +74,12 @@ proc place_row {groups y centre_index} {
     }
     foreach bank $group orientation $orientations {
       set inst [dict get $memories $bank]
+
+      # The pin column (M4, 24 nm in from the pin edge) sits 1.568 um into the 2.16 um M5 strap
+      # period. At other phases the router left spacing faults against the supply on the pin
+      # columns of half the memories. This opens a 0.584 um gap inside each back-to-back pair.
+      set phase [expr {$orientation eq "R0" ? 1.568 : 1.568 - $macro_width + 0.024 + 4 * 2.16}]
+      set x [expr {$phase + 2.16 * ceil(($x - $phase - 0.001) / 2.16)}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
       $inst setPlacementStatus FIRM
       puts [format "macros: %-14s %-3s at (%.3f, %.3f)" $bank $orientation $x $y]

@@ -13,6 +13,7 @@ RESERVE_OFFSET = 0.016
 RESERVE_PITCH = 0.192
 RESERVE_CLEARANCE = 0.048
 MEMORY = "fakeregfile_128x64"
+PAIR_GAP = 1.0                  # a back-to-back pair is at most this far apart (um)
 NORTH_BANKS = {f"u_sym_bank_{j}" for j in range(6)} | {"u_msg_bank_0"}
 SOUTH_BANKS = {f"u_sym_bank_{j}" for j in range(6, 12)} | {"u_msg_bank_1"}
 PIN_SIDES = [
@@ -270,9 +271,9 @@ def check_macros(report, design, sizes, settings):
     for row in (NORTH_BANKS, SOUTH_BANKS):
         placed = sorted((banks[b][2], b) for b in row if b in banks)
         for (xa, a), (xb, b) in zip(placed, placed[1:]):
-            if abs(xa + width - xb) < 0.0005 and not (banks[a][4] == "N" and banks[b][4] == "FN"):
-                faults.append(f"{a} and {b} touch, but not back to back")
-    report.line("memory orientation", not faults, "; ".join(faults) or "all upright, touching pairs back to back")
+            if xb - (xa + width) < PAIR_GAP and not (banks[a][4] == "N" and banks[b][4] == "FN"):
+                faults.append(f"{a} and {b} are paired, but not back to back")
+    report.line("memory orientation", not faults, "; ".join(faults) or "all upright, pairs back to back")
 
     channel = float(settings.get("MACRO_CHANNEL", "nan"))
     narrowest, faults = None, []
@@ -375,17 +376,6 @@ def check_reserve(report, design):
 def check_layers(report, settings):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report.line("routing layers", (low, high) == ("M2", "M6"), f"signals on {low} to {high} (planned M2 to M6)")
-
-
-def check_regions(report, design):
-    names = set()
-    for line in design.region_lines or []:
-        names.add(line.split()[1])
-    units = {component.split(".")[0].split("/")[0].replace("\\", "") for component in design.components
-             if component.replace("\\", "").startswith("g_cnu[")}
-    wanted = {f"cnu_{unit[len('g_cnu['):-1]}" for unit in units}
-    report.line("regions", bool(wanted) and wanted == names,
-                f"regions {', '.join(sorted(names)) or 'none'} for check-node units {', '.join(sorted(units)) or 'none'}")
 
 
 def check_scan(report, design, lef_pins, chains):
@@ -523,7 +513,6 @@ def main():
     banks = check_macros(report, design, sizes, settings)
     check_keepouts(report, design, sizes, settings, banks)
     check_pins(report, design)
-    check_regions(report, design)
     check_layers(report, settings)
     check_reserve(report, design)
     check_scan(report, design, lef_pins, int(settings.get("SCAN_CHAINS", "8")))
