@@ -592,10 +592,16 @@ beneath it.
 Check-node unit
 ---------------
 
-The cells of the unit are held to one inclusive region at the centre of the band, between the two
-check banks. The region spans the band between the halos and is as wide as the unit's cell area
-at 60% density, 82 x 64.6 um in the first placement. The rest of the logic is placed freely.
-With two units the band is split at the centre, CNU0 to the west and CNU1 to the east.
+The unit has no placement region. The plan held it to a region at the centre of the band, between
+the two check banks, and the first global route then failed: the region pushed the rest of the
+logic to the band ends and 9,442 nets crossed its edge against 6,046 tracks. Placed freely, the unit
+spreads over the band next to the banks that it reads, and the routing demand falls from 85% to
+about 36% of the M2 to M6 tracks (``runs/2026-12-21-routability-and-first-route.rst``). Placement
+runs at a target density of 0.46.
+
+Each memory's pin column stands 1.568 um into the 2.16 um period of the M5 straps. At other phases
+the router left spacing faults against the supply on the pin columns of half the memories. A
+back-to-back pair therefore has a 0.584 um gap between its two memories.
 
 The clocks enter at the south centre. At clock tree synthesis the memories' clock pins are to join
 the register tree and be tapped about 40 ps ahead of their bank-side input registers. The 50 ps
@@ -799,12 +805,7 @@ The model, the RTL and the testbench are in place. The model's tests, every test
 CNU unit test pass (see ``design_review.rst``). The design has been synthesized, placed and given
 its clock tree, and the placed netlist has been proved equal to the RTL.
 
-Global routing fails on the die derived above: the netlist asks for about 85% of the M2 to M6 tracks
-before any detailed-routing margin, and neither a die at 35% utilization nor a looser check-node
-region brings the overflow near zero (``runs/2026-12-21-clock-tree-and-global-route.rst``). The
-check-node unit's datapath, whose VN and write-back lanes and presort switch each carry twelve full
-candidate sets, sets that demand. We therefore do not freeze the RTL yet: the next step is to cut
-the unit's wiring, or to agree a larger outline, and that change of architecture will be reviewed
-like the plan. Extraction, the power and IR runs, DRC, LVS and the hand-off views need a routed
-layout and have not been made, so the power and IR figures above are estimates and the timing
-figures are placement and clock-tree estimates.
+The designed floorplan routes with no detailed-route violation and a GDS has been streamed
+(``runs/2026-12-21-routability-and-first-route.rst``), after the check-node region was dropped. The
+first whole sign-off run on that layout is recorded in ``runs/``. The RTL is not frozen yet, because
+that run's results have not been worked through.
