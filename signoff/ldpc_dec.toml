@@ -1,4 +1,4 @@
-include = "signoff/ldpc_dec.limits.toml"
+include = ["signoff/ldpc_dec.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The two clocks share their rising edges, axi_clk at half the rate of core_clk.
@@ -53,13 +53,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # POWER
-# Supply enters only at the north and south ends of the M7 straps. These four points per net
-# are placeholders at the outermost straps of the current die (238.464 x 172.8 um). The full
-# list, one point at each end of every strap, follows the grid script and replaces them.
+# Supply enters only at the north and south ends of the M7 straps; the feed points are listed in
+# signoff/power_sources.toml.
 [power]
 mode = "func"
-sources.VDD = [["M7", 2.256, 0.0], ["M7", 2.256, 172.8], ["M7", 236.304, 0.0], ["M7", 236.304, 172.8]]
-sources.VSS = [["M7", 2.192, 0.0], ["M7", 2.192, 172.8], ["M7", 236.240, 0.0], ["M7", 236.240, 172.8]]
 
 # SEVEN-LAYER PLATFORM
 # The layout is made with the build-time copy of the kit's technology LEF that drops M8, M9,

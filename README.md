@@ -9,34 +9,41 @@ described in [doc/specification.rst](doc/specification.rst), its ports and regis
 
 ![Placed layout](doc/images/ldpc_dec_placed.png)
 
-The picture is the placed design of the first placement (commit b0f4209): memory rows north and south, the
-check-node unit in its region at the centre.
+The picture is the placed design of commit ee83f82: memory rows north and south, the check-node unit
+spread over the band between them.
 
-**The block is not signed off.** It has been synthesized, placed and given its clock tree. Global routing
-fails on the specification's die: the netlist asks for about 85% of the M2 to M6 tracks
-(runs/2026-12-21-clock-tree-and-global-route.rst), so detailed routing, GDS and the whole sign-off run
-have not been made on the designed floorplan.
+**The block is not signed off.** The first whole sign-off run, on the routed layout of commit ee83f82,
+passed 25 checks and failed three: `electrical` (ten pins 10 ps over the slew limit at the slow corner,
+and the scan outputs driven by a gate with no port buffer), `ir` (run with feed points of an earlier die)
+and `record` (no recorded row yet). The iteration goal is open with one check-node unit. See
+[runs/2026-12-21-first-signoff.rst](runs/2026-12-21-first-signoff.rst) and `signoff/pending`.
 
 ## Targets and results
 
+Figures from sign-off come from the run on the layout of ee83f82 unless noted.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +69.7 ps WNS after placement, +29.3 ps after the clock tree (estimates) | placement at 3964693; clock tree at a82c618 |
-| axi_clk | 2.222 ns | +368.5 ps WNS after placement | placement at 3964693 |
-| hold at FF | >= 0 | +10.2 ps after the clock tree and 2,234 hold buffers (estimate) | clock tree at a82c618, runs/2026-12-21-clock-tree-and-global-route.rst |
-| routing | no overflow, no DRC | global route fails, 393,048 overflow | same |
-| iteration | <= 560 cycles (two units) | 1054 cycles with one unit (open) | testbench +test=workload at b0f4209 |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +70.6 ps | sign-off, ee83f82 |
+| hold at FF | >= 0 | +8.1 ps | sign-off, ee83f82 |
+| axi_clk | 2.222 ns | met (part of the setup figure above) | sign-off, ee83f82 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, ee83f82 |
+| slew | Liberty and SDC limits | 10 pins over 320 ps at SS, worst 330.3 ps (open) | sign-off, ee83f82 |
+| clock-pin slew at TT | at most 60 ps | 33.3 ps | sign-off, ee83f82 |
+| power, workload | | 45.3 mW, of which 28.0 mW in the 14 memories | sign-off, ee83f82 |
+| static IR drop | <= 3% per rail | see runs/2026-12-21-first-signoff.rst | |
+| iteration | <= 560 cycles (two units) | 1054 cycles with one unit (open) | testbench +test=workload |
 | round trip | <= 24 cycles | 22 cycles | same |
 | check interval | <= 8 cycles | 8 cycles | same |
 | throughput, 16 frames of the workload | | 1043 Mbit/s (mean 3.1 iterations) | same |
-| placed instances | about 50,000 | 65,065 cells, 3,961 taps, 14 memories | placement at 3964693 |
-| synthesized cells | ceiling 100,000 (locked) | 57,305 | synthesis at b0f4209 |
-| SLVT share | <= 32% of instances | 8.5% (5,507 of 65,065 cells, taps left out) after placement | `make slvt-share` at 3964693 |
-| outline | 1.4:1, 50% starting utilization | 190.08 x 138.24 um, 1.375:1, 49.1% (placed 54.9%) | placement at b0f4209 |
-| static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, antenna | clean | not run (no routed layout) | |
-| scan | 8 chains, shift at 100 MHz | 8 chains of 1728 to 1729 flops and one of 151, 17.29 us a load, shift simulation passes | placement at 3964693 |
-| control outputs after reset | never unknown | none unknown in 4,593 cycles, RTL and placed netlist | same |
+| placed instances | about 50,000 | 67,014 cells, taps and fill aside, and 14 memories | sign-off, ee83f82 |
+| synthesized cells | ceiling 100,000 (locked) | 57,191 logic cells | sign-off, ee83f82 |
+| SLVT share | <= 32% of instances | 10.0% (6,711 of 67,014 cells) | `make slvt-share`, ee83f82 |
+| outline | 1.4:1, 50% starting utilization | 190.08 x 138.24 um, 1.375:1, 49.1% | ee83f82 |
+| scan | 8 chains, shift at 100 MHz | 7 chains of 1728 to 1729 flops on core_clk, 151 on axi_clk, 17.29 us a load, shift simulation passes | `make scan-shift`, ee83f82 |
+| control outputs after reset | never unknown | none unknown in 4,593 cycles, RTL and final netlist | `make xcheck`, ee83f82 |
+| GDS hand-over | no shape on M8, M9, V7, V8 or the reserved M7 tracks | none | `make gds-check`, ee83f82 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 26 of 30, 18 of 20 | sign-off, ee83f82 |
 
 ## Closed and open
 
@@ -44,26 +51,23 @@ Closed in this state:
 
 - Reference model with 64 tests, and generated test vectors (`model/`, `tests/cases/`).
 - Full RTL at the specification's size, one module per file (`rtl/`).
-- Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator, 100% line and branch coverage
-  (`tb/ldpc_dec_tb.sv`), and a bit-exact unit test of the check-node unit (`tests/cnu/`).
+- Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator, and
+  a bit-exact unit test of the check-node unit (`tests/cnu/`).
 - Constraints by mode (`constraints/`), synthesis, the seven-layer platform, floorplan, pins, power grid,
-  scan insertion, placement and clock tree (`flow/`, `tools/`), the equivalence check of the placed netlist
-  against the RTL, and the floorplan and scan check (`scripts/check_floorplan.py`).
-- The project's own checks: scan shift through every chain, the four-state reset check, the SLVT share and
-  the GDS hand-over check (`scripts/`, `tests/scan/`, `tests/xprop/`), each seen to fail on a bad input.
-- Gate-level simulation of all twelve bench runs on the synthesized netlist, from three random starts and
-  from all ones (sign-off's gatesim, synthesized half).
+  scan insertion, placement, clock tree, routing, GDS and an ECO stage (`flow/`, `tools/`).
+- The project's own checks: floorplan and scan targets, scan shift through every chain, the four-state
+  reset check, the SLVT share and the GDS hand-over check (`scripts/`, `tests/scan/`, `tests/xprop/`),
+  each seen to fail on a bad input.
 
 Open (see `signoff/pending` and `runs/`):
 
 - The iteration goal of 560 cycles is met only with two check-node units; the first synthesis set one unit,
   which is nearest the planned size (runs/2026-12-21-first-synthesis.rst).
-- Routing: the design does not route on the specification's die (global route overflow 393,048). The
-  check-node unit's datapath needs fewer wires, or the floorplan more room, before detailed routing.
-- GDS, parasitic timing at both corners, power, IR drop, DRC and LVS, the hand-off views, and the whole
-  sign-off run, which all need a routed layout.
-- The memory clock taps lead their input registers by 23 to 31 ps at the fast corner, short of the planned
-  40 ps, and axi_clk arrives about 170 ps ahead of core_clk.
+- The slew and port-buffer misses of `electrical`, to be fixed by the ECO stage and a buffer after the
+  scan-output gate.
+- The IR drop with the grid's own feed points, the recorded figures (`runs/signoff.csv`), and the hand-off
+  views (LEF abstract, Liberty at both corners).
+- The RTL is not frozen yet.
 
 ## Building and testing
 
@@ -72,11 +76,12 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated files up to date, check-node unit test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model tests, generated files up to date, check-node unit test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the feed-point check |
 | `make test` | model tests, generated files and the check-node unit test only |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, grid, scan and placement into `build/layout/` |
 | `make cts`, `make route`, `make final`, `make eco` | clock tree, routing, final reports and GDS, an ECO round |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
 | `make scan-shift`, `make xcheck`, `make slvt-share`, `make gds-check` | the project's own checks |
 | `make picture` | the layout picture |
 
