@@ -31,7 +31,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        and sign-off read that copy. 2 mW is then each memory's whole power.
      - The memory Liberty copy written by ``scripts/memory_lib.py``. The sign-off power check, which
        must show about 28 mW of macro power.
-     - Copy built and read by synthesis and placement. Power check not run.
+     - The first whole sign-off run shows 28.0 mW of memory power in 45.3 mW (runs/2026-12-21-first-signoff.rst).
    * - 2
      - With M7 alone and stock M6, the drop in the central band, where the logic sits, is about
        23 mV (3.3%). The plan also credited clock gating to CNU stages that run every cycle.
@@ -40,7 +40,8 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        M6, for about 15 to 18 mV. Only the VN and presort stages are counted as gated.
      - The IR derivation in the specification. The sign-off power and IR checks with their sources
        at the north and south ends of the M7 straps, which come with the first full sign-off run.
-     - Grid built and checked at placement. Power and IR not run.
+     - Fails. With the feed points at the strap ends VDD drops 35.0 mV (4.99%) against 21 mV, nearly
+       three times the estimate; listed as open (runs/2026-12-21-first-signoff.rst).
    * - 3
      - A 9-bit cost and a 4-bit tag do not fit 8 syndromes in 128 bits. One saturating width for
        posteriors and messages breaks the layered subtraction (50 + 40 stored as 63 comes back as

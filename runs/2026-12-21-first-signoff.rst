@@ -37,9 +37,19 @@ Misses
   keeps them low in functional mode, with no buffer between the gate and the port. A buffer after
   the gate is the fix.
 * ``ir``: the run read feed points of an earlier, larger die, which lie on no wire. The feed points
-  are now generated from the grid (``signoff/power_sources.toml``), and the IR check is run again
-  below.
-* ``record``: ``runs/signoff.csv`` had no row. It is written with ``--record``.
+  are now generated from the grid (``signoff/power_sources.toml``). A second run of the power and IR
+  checks with them (``--only power,ir --record``) passed power again and analysed VDD::
+
+      Total power      : 4.53e-02 W
+      Worstcase IR drop: 3.50e-02 V
+      Percentage drop  : 4.99 %
+
+  The static drop on VDD is 35.0 mV (4.99%) against the specification's 3% (21 mV), with an average of
+  21.1 mV. The specification's estimate of about 13 mV for the M5, M6 and M7 grid misses by a factor
+  of nearly three, so the grid model leaves out resistance that the layout has (vias between the strap
+  layers and the followpins are the first suspects). The VSS analysis and the recorded figures had not
+  finished when these notes were written.
+* ``record``: ``runs/signoff.csv`` has no row yet. It is written by a whole run with ``--record``.
 * ``goals``: the iteration goal, open as listed (1054 cycles with one check-node unit).
 
 Memory power came to 28.0 mW, the specification's 14 x 2 mW, so the memory Liberty copy without its

@@ -16,6 +16,7 @@ route-1    a82c618 global route fails n/a          n/a         n/a     393,048  
 trial-35   a82c618 capped detailed    +9.2 (s/o)   n/a         -6.6    215,692   347,181    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 exp-8      d03764e no region, pins    n/a          n/a         n/a     40        0          n/a          ``2026-12-21-routability-and-first-route.rst``
 route-2    ee83f82 routed, GDS        +48.0        0           +9.4    0         0          n/a          ``2026-12-21-routability-and-first-route.rst``
+signoff-1  ee83f82 whole sign-off     +70.6        0           +8.1    0         0          9,862        ``2026-12-21-first-signoff.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run trial-35 is a 35% utilization die made only to

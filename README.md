@@ -14,8 +14,8 @@ spread over the band between them.
 
 **The block is not signed off.** The first whole sign-off run, on the routed layout of commit ee83f82,
 passed 25 checks and failed three: `electrical` (ten pins 10 ps over the slew limit at the slow corner,
-and the scan outputs driven by a gate with no port buffer), `ir` (run with feed points of an earlier die)
-and `record` (no recorded row yet). The iteration goal is open with one check-node unit. See
+and the scan outputs driven by a gate with no port buffer), `ir` (VDD drops 4.99% against 3%) and
+`record` (no recorded row yet). The iteration goal is open with one check-node unit. See
 [runs/2026-12-21-first-signoff.rst](runs/2026-12-21-first-signoff.rst) and `signoff/pending`.
 
 ## Targets and results
@@ -31,7 +31,7 @@ Figures from sign-off come from the run on the layout of ee83f82 unless noted.
 | slew | Liberty and SDC limits | 10 pins over 320 ps at SS, worst 330.3 ps (open) | sign-off, ee83f82 |
 | clock-pin slew at TT | at most 60 ps | 33.3 ps | sign-off, ee83f82 |
 | power, workload | | 45.3 mW, of which 28.0 mW in the 14 memories | sign-off, ee83f82 |
-| static IR drop | <= 3% per rail | see runs/2026-12-21-first-signoff.rst | |
+| static IR drop | <= 3% per rail | VDD 35.0 mV, 4.99% (open); VSS not finished | sign-off power and ir, ee83f82 |
 | iteration | <= 560 cycles (two units) | 1054 cycles with one unit (open) | testbench +test=workload |
 | round trip | <= 24 cycles | 22 cycles | same |
 | check interval | <= 8 cycles | 8 cycles | same |
@@ -65,8 +65,8 @@ Open (see `signoff/pending` and `runs/`):
   which is nearest the planned size (runs/2026-12-21-first-synthesis.rst).
 - The slew and port-buffer misses of `electrical`, to be fixed by the ECO stage and a buffer after the
   scan-output gate.
-- The IR drop with the grid's own feed points, the recorded figures (`runs/signoff.csv`), and the hand-off
-  views (LEF abstract, Liberty at both corners).
+- The static IR drop: 35.0 mV (4.99%) on VDD against 3%, nearly three times the grid estimate.
+- The recorded figures (`runs/signoff.csv`) and the hand-off views (LEF abstract, Liberty at both corners).
 - The RTL is not frozen yet.
 
 ## Building and testing
