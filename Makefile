@@ -64,7 +64,7 @@ power-sources-check:
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check
 
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldpc_dec || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \

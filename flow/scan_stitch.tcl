@@ -109,6 +109,7 @@ proc port_net {block name} {
 
 set flavour [dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_$flavour]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
 set scan_enable [port_net $block scan_en]
 
 set chain 0
@@ -130,7 +131,8 @@ foreach members $chains {
 
   # The RTL ties scan_out low. Its tie cell goes, and the last flop drives the port through
   # an AND with scan_en, so the port stays low in functional mode as in the RTL instead of
-  # showing the last flop, which has no reset.
+  # showing the last flop, which has no reset. A buffer after the AND drives the port, as at
+  # every other output.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_term getNet]
   if {$tied ne "NULL"} {
@@ -145,13 +147,23 @@ foreach members $chains {
   }
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   $out_term connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   lassign [[lindex $members end 0] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  set pin_box [$out_term getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 1000))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - 1000))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   puts "scan stitch: chain $chain, [llength $members] flops"
   incr chain
