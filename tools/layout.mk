@@ -1,7 +1,7 @@
 # LAYOUT WITH LAYPNR ON OPENROAD-FLOW-SCRIPTS
 LAYOUT_DIR      := build/layout
 LAYOUT_NETLIST  ?= build/synth/ldpc_dec.v
-LAYOUT_SDC      ?= constraints/func.sdc
+LAYOUT_SDC      ?= $(LAYOUT_DIR)/layout.sdc
 LAYOUT_THREADS  ?= 4
 LAYPNR          ?= /usr/local/bin/laypnr
 FLOW_HOME       ?= /opt/orfs/flow
@@ -23,10 +23,15 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SKIP_REPORT_METRICS=1 \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: platform floorplan place place-ci cts route final gds eco picture floorplan-check check-floorplan layout-clean
+.PHONY: platform floorplan place place-ci cts route final gds eco views picture floorplan-check check-floorplan layout-clean
 
 # PLATFORM
 platform: $(LAYOUT_PLATFORM)
+
+# The layout reads the functional constraints with the scan enable left free.
+$(LAYOUT_DIR)/layout.sdc: constraints/func.sdc constraints/layout.sdc
+	mkdir -p $(LAYOUT_DIR)
+	cat constraints/func.sdc constraints/layout.sdc > $@
 
 $(LAYOUT_PLATFORM): flow/platform.py
 	$(PYTHON) flow/platform.py --out $(LAYOUT_DIR)/platform
@@ -143,6 +148,35 @@ $(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl
 	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_ECO)/ldpc_dec.v
 	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_ECO)/ldpc_dec.sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view comes from a session of its own. The views' SDC leaves out the
+# input driver, which the timing model would otherwise count into every arc.
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEW_SDC  = $(VIEWS_DIR)/ldpc_dec_views.sdc
+VIEW_FILES = ldpc_dec.gds ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_fast.lib ldpc_dec.v ldpc_dec.spef \
+  ldpc_dec_func.sdc ldpc_dec_shift.sdc ldpc_dec_top.tcl
+
+views: $(VIEWS_DIR)/manifest.txt
+
+$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl scripts/abstract_reserve.py \
+                          constraints/func.sdc constraints/shift.sdc handoff/ldpc_dec_top.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
+	for corner in slow fast; do \
+	  $(LAYOUT_BACKEND) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
+	  test -s $(VIEWS_DIR)/ldpc_dec_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
+	done
+	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEWS_DIR)/ldpc_dec.lef
+	rm $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEW_SDC)
+	cp $(LAYOUT_FINAL)/ldpc_dec.gds $(LAYOUT_FINAL)/ldpc_dec.v $(VIEWS_DIR)/
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/ldpc_dec.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/ldpc_dec_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/ldpc_dec_shift.sdc
+	cp handoff/ldpc_dec_top.tcl $(VIEWS_DIR)/
+	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > manifest.txt
 
 # CHECKS AND PICTURE
 LAYOUT_LEFS = $(foreach flavour,L R SL,$(LAYOUT_DIR)/platform/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
