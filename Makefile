@@ -3,6 +3,10 @@ PYTHON ?= python3
 JOBS ?= 4
 SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 
+# Installed flow scripts and process kits
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 .PHONY: all ci test model-test cases-check cnu-test bench-ci early signoff clean
 
 all: place
