@@ -31,7 +31,9 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        and sign-off read that copy. 2 mW is then each memory's whole power.
      - The memory Liberty copy written by ``scripts/memory_lib.py``. The sign-off power check, which
        must show about 28 mW of macro power.
-     - The first whole sign-off run shows 28.0 mW of memory power in 45.3 mW (runs/2026-12-21-first-signoff.rst).
+     - Passes. The first whole sign-off run shows 28.0 mW of memory power in 45.3 mW
+       (runs/2026-12-21-first-signoff.rst), and the recorded run 28.0 mW in 45.1 mW
+       (runs/2026-12-21-recorded-signoff.rst).
    * - 2
      - With M7 alone and stock M6, the drop in the central band, where the logic sits, is about
        23 mV (3.3%). The plan also credited clock gating to CNU stages that run every cycle.
@@ -40,8 +42,11 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        M6, for about 15 to 18 mV. Only the VN and presort stages are counted as gated.
      - The IR derivation in the specification. The sign-off power and IR checks with their sources
        at the north and south ends of the M7 straps, which come with the first full sign-off run.
-     - Fails. With the feed points at the strap ends VDD drops 35.0 mV (4.99%) against 21 mV, nearly
-       three times the estimate; listed as open (runs/2026-12-21-first-signoff.rst).
+     - Passes. With the feed points at the north and south strap ends, VDD drops 6.27 mV (0.90%) and
+       VSS 6.07 mV (0.87%) against 21 mV (runs/2026-12-21-recorded-signoff.rst), below the estimate
+       of 13 to 18 mV because the memories draw next to the feed points. An earlier 35.0 mV was the
+       solver's first round, with the north feed points dropped
+       (runs/2026-12-21-scan-enable-and-ir.rst).
    * - 3
      - A 9-bit cost and a 4-bit tag do not fit 8 syndromes in 128 bits. One saturating width for
        posteriors and messages breaks the layered subtraction (50 + 40 stored as 63 comes back as
@@ -88,8 +93,9 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        after the first reset and with scan_en low, and the memory enables are held off in shift.
      - The sign-off gate-level simulation from random and all-ones starts, and the scan-shift
        simulation (``make scan-shift``).
-     - Passes on the synthesized netlist from three random starts and all ones. The scan-shift
-       simulation passes on the placed netlist. The final netlist does not exist yet.
+     - Passes. Gate-level simulation of every run passes on the synthesized and the final netlist
+       from three random starts and all ones, and the scan-shift simulation passes on the final
+       netlist (runs/2026-12-21-recorded-signoff.rst).
    * - 8
      - With one CNU an iteration takes about 1,060 cycles, which the 560-cycle goal rejects, though
        one unit is allowed. A cells ceiling of 100,000 lets synthesis reach 150,000 cells.
@@ -111,9 +117,9 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        write enable.
      - bench_round_trip_cycles, read from PERF_ROUND_TRIP in +test=workload. The hold-buffer count
        after clock tree synthesis.
-     - Round trip measured, 22 cycles. After the clock tree and hold repair 2,234 hold buffers
-       (runs/2026-12-21-clock-tree-and-global-route.rst), and most memories lead their input
-       registers by 23 to 31 ps, short of the planned 40 ps.
+     - Round trip measured, 22 cycles. On the layout of 3fb0279, 1,846 hold buffers after the clock
+       tree and 1,440 more after global routing (runs/2026-12-21-scan-enable-and-ir.rst). The memory
+       clock pins lead their input registers by 3.2 to 27.2 ps at FF, short of the planned 40 ps.
    * - 10
      - A value that the posterior did not keep comes back with the default VN cost. The next
        subtraction of the other layer's default makes its cost negative, and it wrongly becomes the

@@ -6,7 +6,7 @@ ldpc_dec integration notes
 information bits a frame. It takes soft input from the demodulator on an AXI4-Stream port, returns
 decisions with a status beat on a second one, and is set up by software over AXI4-Lite with one
 interrupt line. The block is flat, holds 14 ``fakeregfile_128x64`` memories and measures
-190.080 x 138.240 um in the first placement. The SoC holds four instances.
+190.080 x 138.240 um, the outline frozen with the RTL. The SoC holds four instances.
 
 These notes cover what the top needs. The decoding rules and the floorplan are in
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
@@ -34,7 +34,7 @@ port group                 pins    clock       edge        layer       use
 
 The stream pins are spread 0.48 um apart about the middle of the west and east edges. The 128 south
 pins sit 0.192 um apart in a gap of the south memory row at the centre of the edge (x = 86.988 to
-111.372 um in the first placement). Pin positions follow the floorplan, so the LEF abstract of the
+111.372 um in the layout of 3fb0279). Pin positions follow the floorplan, so the LEF abstract of the
 delivered block is the reference.
 
 Clocks and resets
@@ -74,7 +74,7 @@ Power
 
 The block's own grid ends on M7, in straps one track (32 nm) wide on the two free tracks of every
 three. VSS lies at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um from the block origin
-(k = 0 to 967 in the first placement). VDD and VSS enter only at the north and south ends of these
+(k = 0 to 967). VDD and VSS enter only at the north and south ends of these
 straps, where the block has its supply pins. The top must feed them there and nowhere along the
 straps.
 
@@ -93,7 +93,7 @@ axi_clk, so no chain crosses a clock. scan_en must be held at 0 in functional mo
 high the memories neither read nor write, and the clock gates are open.
 
 ======  ==========  ======================
-chain   clock       flops, first placement
+chain   clock       flops, 3fb0279
 ======  ==========  ======================
 0 to 2  core_clk    1,728 each
 3       core_clk    1,729
@@ -106,26 +106,43 @@ Shift runs both clocks at 100 MHz. The longest chain sets the load at 1,729 cycl
 
 The ASAP7 scan flop has only an inverted output, so every flop inverts the data it passes on. A
 chain of odd length returns a flush pattern inverted, and one of even length returns it as sent. In
-the first placement chains 3, 6 and 7 invert.
+the layout of 3fb0279 chains 3, 6 and 7 invert.
 Flush patterns must be compared with the parity of each chain's length in the delivered netlist,
 because the chains are stitched anew at every placement and their lengths can change.
 
 Hand-off views
 ==============
 
-The block will be delivered with the views below. None has been produced yet. They come with the
-first full pass to GDS.
+``make views`` builds the views from the final database into ``build/layout/views/``, with a
+``manifest.txt`` of their checksums. The views are build results and are not kept in the
+repository.
 
-==========================  =========================================================================
-view                        content
-==========================  =========================================================================
-GDS                         the block layout
-LEF abstract                outline, pins and obstructions, with the reserved M7 tracks left open
-Liberty                     the block timing model at the slow (SS) and fast (FF) corners
-netlist                     the final Verilog netlist with the scan chains
-SPEF                        extracted parasitics of the routed block
-SDC                         the block constraints for the functional and shift modes
-==========================  =========================================================================
+==========================  ==========================================================================
+file                        content
+==========================  ==========================================================================
+``ldpc_dec.gds``            the block layout, memories as empty cells
+``ldpc_dec.lef``            outline, pins and blockages; M7 is blocked everywhere but on the reserved
+                            tracks, and the property ``LDPC_M7_RESERVED_TRACKS`` states them
+``ldpc_dec_slow.lib``       timing model at SS, 0.63 V, 100 C
+``ldpc_dec_fast.lib``       timing model at FF, 0.77 V, 0 C
+``ldpc_dec.v``              the final netlist with the scan chains
+``ldpc_dec.spef``           parasitics extracted from the routed block
+``ldpc_dec_func.sdc``       functional constraints
+``ldpc_dec_shift.sdc``      scan shift constraints
+``ldpc_dec_top.tcl``        set-up script for the top
+==========================  ==========================================================================
+
+Each timing model is written in a session with its corner alone, from the functional constraints
+without the input driver, so that the driver's delay is not counted into the model's arcs. The models
+carry the block's clock tree delays.
+
+The set-up script reads the abstract and both timing models, with the top's corners named slow and
+fast, and gives the placement rules (orientation R0, origin on a multiple of 0.192 um so that the
+reserve stays on the top's M7 track grid), the supply connection and the block's IR budget.
+
+The two SDC files source the sign-off command's helper for the port delays at the mean clock arrival
+(``/opt/signoff/sdc.tcl``). They describe the block alone. At the top, the timing models stand in
+for the block.
 
 The kit provides no layout for ``fakeregfile_128x64``, only its LEF, Liberty and a simulation model,
 so the memory cells in the block's GDS are empty.

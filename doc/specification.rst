@@ -552,6 +552,10 @@ scan flops after the floorplan and stitches the chains after global placement (s
 clock gates (``clk_gate`` around ``ICGx1_ASAP7_75t_R``) take scan_en as their test enable. The VN
 and presort stage registers and the CNU input registers are clock gated.
 
+Placement and routing read the functional constraints with scan_en left free
+(``constraints/layout.sdc``) and timed from core_clk with no external delay. Held at 0, the scan_en
+buffer tree would carry no slew, and repair would never size it for its 12,249 scan enable pins.
+
 Floorplan
 =========
 
@@ -636,8 +640,8 @@ functional polarity holds and a chain inverts from flop to flop. After global pl
 are sorted by the clock port they trace back to. The core_clk flops are split by x into seven
 vertical strips, one chain each, and the axi_clk flops form chain 7. A chain runs north up the west
 half of its strip and back south down the east half, in bands of four rows, so it starts and ends
-near the scan pins. The tie cell of each scan_out goes, and the last flop drives the port through a
-buffer.
+near the scan pins. The tie cell of each scan_out goes, and the last flop drives the port through an
+AND with scan_en, which holds the port low in functional mode as the RTL does, and a buffer.
 
 ==========  ==========  ==========
 chains      clock       flops
@@ -668,8 +672,8 @@ x = 0.144 + 0.192 m. Inside the core that is VSS at x = 2.192 + 0.192 k and VDD 
 x = 2.256 + 0.192 k (k = 0 to 967), 968 straps per net. The supply enters only at the north and
 south ends of these straps, and the sign-off power analysis places its sources there, not along the
 whole straps. The floorplan check measures every M7 and V6 shape and M7 pin of the placed design
-against the reserve. The search of the GDS for shapes on M8, M9, V7, V8 and the reserve comes with
-the first GDS.
+against the reserve, and a search of the GDS finds no shape on M8, M9, V7, V8 or the reserve. The
+LEF abstract blocks M7 everywhere but on the reserve and states the reserve as a macro property.
 
 Power grid and IR drop
 ======================
@@ -717,6 +721,13 @@ own power, and the kit's view charges 1.345 pJ per clock edge on each of its two
 5 mW a memory at 900 MHz). The flow and sign-off therefore read a copy of that Liberty without its
 power and leakage groups, written at build time by ``scripts/memory_lib.py``. The first power run
 must show about 28 mW of macro power.
+
+Sign-off measures 45.1 mW on the workload at the typical corner, of which 28.0 mW are the memories.
+The static drop is 6.27 mV (0.90%) on VDD and 6.07 mV (0.87%) on VSS, with the feed points at the
+north and south strap ends (``runs/2026-12-21-recorded-signoff.rst``). This is well below the
+estimate above, because the memories sit in the north and south rows next to the feed points, and
+the logic in the central band draws only about 17 mW. These figures rest on the specification's
+2 mW a memory, so they are estimates.
 
 Main sizes
 ==========
@@ -801,11 +812,24 @@ frames through a Gaussian channel, but we have no error-rate figure to report.
 Status
 ======
 
-The model, the RTL and the testbench are in place. The model's tests, every testbench run and the
-CNU unit test pass (see ``design_review.rst``). The design has been synthesized, placed and given
-its clock tree, and the placed netlist has been proved equal to the RTL.
+The model, the RTL and the testbench are in place, and the model's tests, every testbench run and
+the CNU unit test pass (see ``design_review.rst``). The design has been taken to GDS, and the whole
+sign-off has run on it in both modes at all corners. The results and the open items are in the
+README and ``runs/``.
 
-The designed floorplan routes with no detailed-route violation and a GDS has been streamed
-(``runs/2026-12-21-routability-and-first-route.rst``), after the check-node region was dropped. The
-first whole sign-off run on that layout is recorded in ``runs/``. The RTL is not frozen yet, because
-that run's results have not been worked through.
+RTL freeze
+----------
+
+The RTL is frozen as of commit b0f4209, the last change to ``rtl/``. From here, a change to the RTL
+needs a reason from a report, a review or a failing test. The outline that the 50% starting
+utilization gave is:
+
+==========  ======================  ==============
+outline     width x height (um)     area (um2)
+==========  ======================  ==============
+die         190.080 x 138.240       26,276.7
+core        185.760 x 133.920       24,877.0
+==========  ======================  ==============
+
+The core margin is 2.16 um on every side, and the starting utilization is 49.1% (standard cells of
+the synthesized netlist and the memories over the core).

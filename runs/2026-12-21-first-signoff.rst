@@ -44,11 +44,11 @@ Misses
       Worstcase IR drop: 3.50e-02 V
       Percentage drop  : 4.99 %
 
-  The static drop on VDD is 35.0 mV (4.99%) against the specification's 3% (21 mV), with an average of
-  21.1 mV. The specification's estimate of about 13 mV for the M5, M6 and M7 grid misses by a factor
-  of nearly three, so the grid model leaves out resistance that the layout has (vias between the strap
-  layers and the followpins are the first suspects). The VSS analysis and the recorded figures had not
-  finished when these notes were written.
+  These lines were read from the solver's log while the check was still running, and they belong to
+  the first of its solves, in which the north feed points hold no node and are dropped. The figure of
+  35.0 mV is therefore that of straps fed from the south alone, not the check's result. The completed
+  check, on a rebuild with the same grid and feed points, gave 6.14 mV on VDD and 6.36 mV on VSS
+  (``2026-12-21-scan-enable-and-ir.rst``).
 * ``record``: ``runs/signoff.csv`` has no row yet. It is written by a whole run with ``--record``.
 * ``goals``: the iteration goal, open as listed (1054 cycles with one check-node unit).
 
