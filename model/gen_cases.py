@@ -7,9 +7,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ldpc import cnu, frames  # noqa: E402
+from ldpc import cnu, code, frames  # noqa: E402
 from ldpc.decoder import decode  # noqa: E402
-from ldpc.words import COST_LIMIT, unpack_message  # noqa: E402
+from ldpc.words import COST_LIMIT, unpack_message, unpack_posterior  # noqa: E402
 from ldpc.stream import input_beats, output_packet  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -31,6 +31,8 @@ CASES = [
      "exercises": "decisions after two iterations, which show every cost of the first layers"},
     {"name": "saturate", "seed": 111, "frames": 2, "max_iter": 10, "wrong_bits": 60,
      "exercises": "VN costs above 255 after the subtraction, held at 255 by the normalization"},
+    {"name": "extrinsic", "seed": 112, "frames": 12, "max_iter": 3, "ebn0_db": 2.5,
+     "exercises": "new posteriors made of four extrinsic entries in every lane, decided after three iterations"},
 ]
 
 
@@ -196,6 +198,30 @@ def build_partial(case, rng):
     return beats, packets, results, f"{unsettled} frames not converged"
 
 
+def build_extrinsic(case, rng):
+    # Far below the working point a write-back often keeps four extrinsic entries and none of its VN
+    # candidates, so the fourth entry of the lane's extrinsic buffer reaches the symbol bank. The frames
+    # stop at max_iter, and their decisions still depend on those candidate values.
+    pairs = [frames.noisy_frame(rng, case["ebn0_db"]) for _ in range(case["frames"])]
+    counts = [0] * code.COLUMNS
+
+    def observe(entry):
+        for column, word in enumerate(entry.result.words):
+            if all(unpack_posterior(word).flags):
+                counts[column] += 1
+
+    results = [decode(frame, max_iter=case["max_iter"], observer=observe) for _, frame in pairs]
+    packets = []
+    for number, decoded in enumerate(results):
+        packets += output_packet(decoded, number)
+    assert min(counts) > 0, "a lane never keeps four extrinsic entries"
+    unsettled = sum(not decoded.converged for decoded in results)
+    assert unsettled >= case["frames"] // 2, "too few extrinsic frames are still unsettled"
+    beats = [beat for _, frame in pairs for beat in frame_beats(frame)]
+    return beats, packets, results, (f"{sum(counts)} posteriors of four extrinsic entries, "
+                                     f"{min(counts)} to {max(counts)} per lane, {unsettled} frames not converged")
+
+
 def build_malformed(case, rng):
     good = [frames.noisy_frame(rng, case["ebn0_db"])[1] for _ in range(3)]
     junk = [frames.noisy_frame(rng, case["ebn0_db"])[1] for _ in range(3)]
@@ -220,6 +246,7 @@ BUILDERS = {
     "malformed": build_malformed,
     "partial": build_partial,
     "saturate": build_saturate,
+    "extrinsic": build_extrinsic,
 }
 
 

@@ -29,6 +29,12 @@ module ldpc_dec_tb;
   localparam logic [64:0] ABORT_BEAT = {1'b1, 64'h200};
   localparam logic [64:0] ALL_BUT_CONVERGED = {1'b1, 64'hFFFF_FFFF_FFFF_FEFF};
 
+  // PERF REGISTERS OF A DECODED FRAME
+  // With one unit an iteration takes 2 x (504 + 22 + 1) cycles.
+  localparam logic [31:0] ITERATION_CYCLES = 32'd1054;
+  localparam logic [31:0] ROUND_TRIP_CYCLES = 32'd22;
+  localparam logic [31:0] CHECK_INTERVAL_CYCLES = 32'd8;
+
   localparam int CASE_IN_LINES = 4096;
   localparam int CASE_OUT_LINES = 2048;
   localparam int IN_DEPTH = 8192;
@@ -762,6 +768,13 @@ module ldpc_dec_tb;
     post_read(address, 1'b1, 1'b1, RESP_OKAY, want, when);
   endtask
 
+  // The PERF registers hold the measurements of the last decoded frame, which are the same for every frame.
+  task automatic expect_perf(input string when);
+    expect_register(REG_PERF_ITERATION, ITERATION_CYCLES, when);
+    expect_register(REG_PERF_ROUND_TRIP, ROUND_TRIP_CYCLES, when);
+    expect_register(REG_PERF_CHECK_INTERVAL, CHECK_INTERVAL_CYCLES, when);
+  endtask
+
   // WAITING
   task automatic wait_cycles(input int count);
     repeat (count)
@@ -867,6 +880,7 @@ module ldpc_dec_tb;
     expect_register(REG_IRQ_STATUS, {30'h0, dropped != 0, 1'b1}, name);
     expect_register(REG_LAST_FRAME, {23'h0, packet_seen_status[packets - 1][8], 3'h0,
                                      packet_seen_status[packets - 1][4:0]}, name);
+    expect_perf(name);
     $display("INFO %0s: %0d frames decoded, %0d dropped", name, decoded, dropped);
   endtask
 
@@ -875,6 +889,7 @@ module ldpc_dec_tb;
     int frames;
     int first_packet;
     int count;
+    int extrinsic_count;
     logic [63:0] status;
 
     find_case("noisy", first_frame, frames, first_packet, count);
@@ -896,6 +911,22 @@ module ldpc_dec_tb;
                                status_text(packet_seen_status[p])));
     expect_register(REG_LAST_FRAME, 32'h0000_0003, "after the noisy frames");
     expect_register(REG_FRAMES_DECODED, count, "after the noisy frames");
+    expect_perf("after the noisy frames");
+
+    // Frames far below the working point, in which write-backs of every lane keep four extrinsic entries
+    // and none of the VN candidates. Stopped after three iterations, the decisions show those values.
+    find_case("extrinsic", first_frame, frames, first_packet, extrinsic_count);
+    if (extrinsic_count != frames)
+      bench_fail("extrinsic input frames and output packets differ in number");
+    for (int f = 0; f < frames; f++) begin
+      void'(send_whole(first_frame + f));
+      expect_packet(first_packet + f, count + f, packet_name[first_packet + f]);
+    end
+    wait_drained("extrinsic decisions");
+    status = packet_status(first_packet + frames - 1);
+    expect_register(REG_LAST_FRAME, {23'h0, status[8], 3'h0, status[4:0]}, "after the extrinsic frames");
+    expect_register(REG_FRAMES_DECODED, count + frames, "after the extrinsic frames");
+    expect_perf("after the extrinsic frames");
   endtask
 
   // WORKLOAD
@@ -942,9 +973,11 @@ module ldpc_dec_tb;
     read_register(REG_PERF_ROUND_TRIP, perf_round_trip);
     read_register(REG_PERF_CHECK_INTERVAL, perf_check_interval);
     expect_register(REG_FRAMES_DECODED, frames, "after the workload");
-    if (perf_iteration == 0 || perf_round_trip == 0 || perf_check_interval == 0)
-      report_error($sformatf("a performance register reads 0: iteration %0d round trip %0d check interval %0d",
-                             perf_iteration, perf_round_trip, perf_check_interval));
+    if (perf_iteration != ITERATION_CYCLES || perf_round_trip != ROUND_TRIP_CYCLES
+        || perf_check_interval != CHECK_INTERVAL_CYCLES)
+      report_error($sformatf("PERF registers read iteration %0d round trip %0d check interval %0d, expected %0d, %0d and %0d",
+                             perf_iteration, perf_round_trip, perf_check_interval, ITERATION_CYCLES,
+                             ROUND_TRIP_CYCLES, CHECK_INTERVAL_CYCLES));
 
     // Frames after the first wait for the decoder, so each is timed from the later of its last beat
     // and the first decision beat of the frame ahead.
@@ -1724,7 +1757,7 @@ module ldpc_dec_tb;
     decision_ready_percent = 100;
     case (test_name)
       "reset_axi": needed = '{"noisy", "workload"};
-      "nonconverge": needed = '{"noisy"};
+      "nonconverge": needed = '{"noisy", "extrinsic"};
       "fullscale": needed = '{"fullscale"};
       "duplicate": needed = '{"duplicate"};
       "malformed": needed = '{"malformed"};
