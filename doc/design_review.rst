@@ -182,7 +182,8 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
      - the check-node unit alone against the model's trace, 1,932 checks
      - passes
    * - +test=workload
-     - 16 frames back to back, bit-exact, PERF registers and throughput
+     - 16 frames back to back, bit-exact, the PERF registers against 1,054, 22 and 8 cycles, and
+       throughput
      - passes
    * - +test=reset_core, +test=reset_axi
      - a reset of each domain alone, the aborted status beat, registers and events around it
@@ -191,7 +192,9 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
      - decision stalls, and frames offered while both slots are busy
      - pass
    * - +test=nonconverge
-     - frames that stop at max_iter without converging
+     - frames that stop at max_iter without converging, then the 12 extrinsic frames (2.5 dB, three
+       iterations), in which every write-back lane keeps posteriors of four extrinsic entries,
+       compared bit for bit
      - passes
    * - +test=regs
      - register access, strobes, responses and the interrupt
@@ -203,18 +206,18 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
      - short, long and one-beat frames between good frames
      - passes
    * - +test=partial
-     - eight frames decided after two iterations, compared bit for bit, which shows every cost of
-       the first layers
+     - 12 frames decided after two iterations, compared bit for bit, which shows every cost of the
+       first layers
      - passes
    * - memory Liberty copy
      - ``scripts/memory_lib.py`` writes it without power and leakage groups
      - built, read by the flow
    * - power and IR with sources at the M7 strap ends
      - rows 1 and 2
-     - not run, first full sign-off run
+     - pass, runs/2026-12-21-recorded-signoff.rst
    * - hold-buffer count
      - row 9
-     - not run, clock tree synthesis
+     - counted, runs/2026-12-21-scan-enable-and-ir.rst
    * - gate-level and scan-shift simulation
      - row 7
-     - not run
+     - pass, runs/2026-12-21-recorded-signoff.rst

@@ -505,7 +505,8 @@ An iteration is 2 x (issue span + round trip + drain).
 This gives 2 x (504 + 22 + 1) = 1,054 cycles. The testbench reads it from ``PERF_ITERATION``
 (``bench_iteration_cycles``) and checks it against the slope of the frame latencies over the
 iteration counts of the workload run. It reads the round trip from ``PERF_ROUND_TRIP`` (22) and
-the check interval from ``PERF_CHECK_INTERVAL`` (8).
+the check interval from ``PERF_CHECK_INTERVAL`` (8), and fails on any other value of the three
+registers after the workload and after every case run.
 
 With two units, CNU0 takes the even c and CNU1 the odd c, 4 cycles apart. The issue span is then
 31 x 8 + 4 = 252 cycles, and the iteration 2 x (252 + 22 + 1) = 550 cycles. The requirements' bound

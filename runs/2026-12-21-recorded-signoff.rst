@@ -62,17 +62,43 @@ four-state reset check on the RTL and the final netlist.
 Weaknesses that the run shows
 -----------------------------
 
-* Six mutants survive (four of the general draw, two of the control draw). The bars are met, but each
-  survivor is a gap in the testbench until a test catches it or it is shown to change nothing at the
-  ports:
-
-  - 11: ``rtl/sched.sv:266``, the constant in ``round_trip_running <= 1'b0`` inverted.
-  - 13: ``rtl/cnu.sv:147``, ``stage[12]`` stuck at 1 in the bubble shift enable ``|stage[14:7]``.
-  - 17: ``rtl/clk_gate.sv:9``, the clock of the upper feed clock gate inverted.
-  - 26: ``rtl/vn_lane.sv:81``, the earlier-match test of lane 3 stuck at 0.
-  - 98: ``rtl/wb_lane.sv:87``, bit 2 of the first-merge match mask stuck at 0 in lane 8.
-  - 102: ``rtl/wb_lane.sv:93``, the slot-write condition of bit 21 inverted in lane 4.
+* Six mutants survived this run (four of the general draw, two of the control draw). The bars were
+  met. Commit 514da84 answers two of them with better tests (see below), and four stay as weaknesses.
 * DRC ran on a fifth of the die's windows, as the check does by default.
 * The memories are the kit's abstract register file, timed with a typical view and a 10% derate and
   powered at the specification's 2 mW, so the paths through them, the power and the IR drop are
   estimates.
+
+Mutant survivors after the run
+------------------------------
+
+``signoff run --only bench,coverage,mutants`` on the testbench of 514da84 draws the same mutants and
+catches 27 of 30 and 19 of 20 (one set aside by the memory rule). Bench and coverage pass (100% of
+lines and branches), and ``--only gatesim`` passes all runs on the synthesized and the final netlist
+(24 of 24). The bench figures are unchanged.
+
+* 11, ``rtl/sched.sv:266`` (the constant in ``round_trip_running <= 1'b0`` inverted): the round-trip
+  counter never stops, so ``PERF_ROUND_TRIP`` reads 926 x n mod 256 after a frame of n iterations
+  (22 only for n = 5). The bench had only checked that the PERF registers were not 0. It now
+  compares them with 1,054, 22 and 8 cycles, and six runs catch the mutant.
+* 102, ``rtl/wb_lane.sv:93`` (the write condition of bit 21 of lane 4's extrinsic buffer inverted):
+  the fourth extrinsic entry takes bit 3 of the third one's GF value. This reaches the decisions
+  only in frames that are still unsettled when a write-back keeps four extrinsic entries. The new
+  extrinsic case (12 frames at 2.5 dB, three iterations, 295 such posteriors over the 12 lanes) is
+  sent in +test=nonconverge, which now catches it at frame 0, beat 29.
+
+The other four change nothing that we could find a way to observe at the ports. The reasons below
+come from reading the RTL, not from a formal proof, so they stay listed as weaknesses.
+
+* 13, ``rtl/cnu.sv:147`` (the bubble shift enable stuck at 1): the message register shifts in every
+  cycle. It is read only by the write-back lanes in stages 8 to 15 and by ``msg_port`` at stage 15,
+  and checks come at least 8 cycles apart, so both read the same syndromes as without the mutant.
+* 17, ``rtl/clk_gate.sv:9`` (the clock of the upper feed clock gate inverted): its registers load
+  half a cycle early from registers that hold their values over the whole cycle, and the next stage
+  reads them one edge later. In zero-delay simulation nothing changes. In silicon it is a half-cycle
+  path, which timing would judge.
+* 26, ``rtl/vn_lane.sv:81`` (lane 3), and 98, ``rtl/wb_lane.sv:87`` (lane 8): both matter only when
+  two used slots of one stored message hold the same GF value. Every message that the unit writes
+  has distinct GF values in its used slots, because duplicate removal keeps one entry per grid delta,
+  and a stored message is read only in later iterations of the frame that wrote it. A probe over all
+  twelve runs (not part of the bench) saw no equal values in 31,374 written and 20,736 read messages.

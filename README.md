@@ -46,7 +46,7 @@ Figures come from the recorded sign-off run on the layout of 3fb0279 (`runs/sign
 | scan | 8 chains, shift at 100 MHz | 7 chains of 1728 to 1729 flops on core_clk, 151 on axi_clk, 17.29 us a load, shift simulation passes | `make scan-shift`, 3fb0279 |
 | control outputs after reset | never unknown | none unknown in 4,593 cycles, RTL and final netlist | `make xcheck`, 3fb0279 |
 | GDS hand-over | no shape on M8, M9, V7, V8 or the reserved M7 tracks | none | `make gds-check`, 3fb0279 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 26 of 30, 18 of 20 | sign-off, 3fb0279 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | sign-off `--only bench,coverage,mutants`, 514da84 |
 
 ## Closed and open
 
@@ -68,7 +68,8 @@ Open (see `signoff/pending` and `runs/`):
 
 - The iteration goal of 560 cycles is met only with two check-node units; the first synthesis set one unit,
   which is nearest the planned size (runs/2026-12-21-first-synthesis.rst).
-- Six mutants survive the testbench (the bars are met); they are listed in
+- Four mutants survive the testbench of 514da84 (27 of 30 and 19 of 20 caught; the recorded run, on the
+  earlier testbench, caught 26 and 18). We found no way to observe them at the ports; the reasons are in
   runs/2026-12-21-recorded-signoff.rst.
 - The memories are the kit's abstract register file with a typical-only timing view and the
   specification's 2 mW each, so the paths through them, the power and the IR drop are estimates.
