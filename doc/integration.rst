@@ -132,6 +132,11 @@ file                        content
 ``ldpc_dec_top.tcl``        set-up script for the top
 ==========================  ==========================================================================
 
+``make views`` fails unless the abstract, both timing models and the netlist have the same ports
+with the same directions, the abstract has the size of the die, signal pins lie on M4 and M5 and
+supply pins at the M7 strap ends, and no M7 shape of the abstract comes within 48 nm of a reserved
+track, including the top's first track past the east edge (x = 190.096 um).
+
 Each timing model is written in a session with its corner alone, from the functional constraints
 without the input driver, so that the driver's delay is not counted into the model's arcs. The models
 carry the block's clock tree delays.

@@ -27,9 +27,12 @@ def reserved_centres(width):
 
 
 def blockage_rects(width, height, centres):
+    # The top's tracks go on beyond the block, and the first one past the east edge keeps shapes
+    # back from it too.
+    reach = centres + [centres[-1] + TRACK_PITCH]
     edges = [Decimal(0)]
-    for centre in centres:
-        edges += [centre - KEEP_OUT, centre + KEEP_OUT]
+    for centre in reach:
+        edges += [max(Decimal(0), centre - KEEP_OUT), min(width, centre + KEEP_OUT)]
     edges.append(width)
     rects = []
     for left, right in zip(edges[0::2], edges[1::2]):
