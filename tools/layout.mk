@@ -160,7 +160,7 @@ VIEW_FILES = ldpc_dec.gds ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_fast.lib ldpc_
 views: $(VIEWS_DIR)/manifest.txt
 
 $(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl scripts/abstract_reserve.py \
-                          constraints/func.sdc constraints/shift.sdc handoff/ldpc_dec_top.tcl
+                          scripts/check_views.py constraints/func.sdc constraints/shift.sdc handoff/ldpc_dec_top.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
@@ -176,6 +176,9 @@ $(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl scripts/a
 	cp constraints/func.sdc $(VIEWS_DIR)/ldpc_dec_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/ldpc_dec_shift.sdc
 	cp handoff/ldpc_dec_top.tcl $(VIEWS_DIR)/
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/ldpc_dec.lef \
+	  --lib $(VIEWS_DIR)/ldpc_dec_slow.lib $(VIEWS_DIR)/ldpc_dec_fast.lib \
+	  --netlist $(VIEWS_DIR)/ldpc_dec.v --def $(LAYOUT_FINAL)/ldpc_dec.def
 	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > manifest.txt
 
 # CHECKS AND PICTURE
