@@ -13,9 +13,10 @@ The picture is the placed design of commit 3fb0279: memory rows north and south,
 spread over the band between them.
 
 **The block is not signed off.** The recorded whole sign-off run on the routed layout of commit 3fb0279
-ends SIGNOFF OPEN: 27 checks pass, in both modes at all corners, and none fails. The one open item is the iteration goal of 560 cycles, which the requirements
-state for two check-node units, while the block has one (1,054 cycles). See
-[runs/2026-12-21-recorded-signoff.rst](runs/2026-12-21-recorded-signoff.rst) and `signoff/pending`.
+ends SIGNOFF OPEN: 27 checks pass in both modes at all corners, and the goals check is open on one item,
+the iteration goal of 560 cycles. The requirements state that goal for two check-node units, and the
+block has one (1,054 cycles). See [runs/2026-12-21-recorded-signoff.rst](runs/2026-12-21-recorded-signoff.rst)
+and `signoff/pending`.
 
 **The RTL is frozen** as of commit b0f4209. The outline is a die of 190.080 x 138.240 um (26,276.7 um2)
 with a core of 185.760 x 133.920 um (24,877.0 um2), from 50% starting utilization (49.1%).
