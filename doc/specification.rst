@@ -6,8 +6,8 @@ The block ``ldpc_dec`` decodes one quasi-cyclic non-binary LDPC code over GF(64)
 extended min-sum (EMS) decoding. A codeword has 768 symbols of 6 bits, and 640 of them carry
 information, so a frame holds 3,840 information bits at rate 5/6. The block is one of four decoder
 instances in the baseband SoC of a satellite terminal. It runs at 900 MHz on ASAP7 cut to seven
-metal layers, holds 14 SRAM macros, is sized for about 50,000 placed instances and is laid out flat
-as a single level.
+metal layers, holds 14 SRAM macros and about 66,000 placed standard cells, and is laid out flat as
+a single level.
 
 The decoder follows "Design of Ultra-High Throughput Rate NB-LDPC Decoder" (H. Harb, 2018),
 sections "EMS Algorithm and Architectures", "CN and Presorting" and "Parallel Pipelined LLR
@@ -763,6 +763,14 @@ N_CNU   cells    registers  cell area, synthesis (um2)
 
 Each unit costs about 46,000 cells. We set ``N_CNU = 1``, the count nearest the planned 50,000
 placed instances. The first placement holds 64,974 cells, 3,961 tap cells and the 14 memories.
+
+The planned size is corrected to about 66,000 placed cells with one unit. The plan's 50,000 rested
+on 20,000 cells per CNU, and the synthesized unit costs about 46,000. About 8,800 of these are
+registers and as many again are the inverters that the library's flip-flop needs, since it has an
+inverted output only. The write-back lanes hold their VN message for 17 cycles in two gated copies,
+and the presort and grid stages keep 12 full candidate sets. Scan, the clock tree and repair add
+about 9,000 cells to the 57,300 of synthesis. The design is neither padded nor cut to reach a size,
+and the sign-off ceiling of 100,000 synthesized cells holds.
 
 Flops and the clock tree use LVT, other cells RVT where slack allows. SLVT is at most 32% of
 instances, counted by the project's own script. After the first placement, SLVT is 7.1% of the
