@@ -344,6 +344,36 @@ module cnu_tb;
     end
   end
 
+  // MESSAGE HOLD
+  // The message register shifts only in stages 7 to 14. Outside them it must keep the last message,
+  // although the ports read it only at stage 15, so this looks at the unit's own stage register.
+  int held_cycles;
+  int hold_errors;
+
+  initial begin
+    logic [127:0] previous;
+    logic         shifting;
+
+    held_cycles = 0;
+    hold_errors = 0;
+    @(negedge clk iff rst_n);
+    forever begin
+      previous = message;
+      shifting = |u_cnu.stage[14:7];
+      @(negedge clk);
+      if (!shifting) begin
+        held_cycles++;
+        if (message !== previous) begin
+          hold_errors++;
+          if (hold_errors <= line_limit) begin
+            $display("MISMATCH run %s: message changed from %032h to %032h at %0t with no shift", run_name,
+                     previous, message, $time);
+          end
+        end
+      end
+    end
+  end
+
   // DRIVER
   // Inputs change at the falling edge, so the unit sees them as if they came from registers.
   // Between checks they carry noise, because the unit must take them only with in_valid.
@@ -423,12 +453,17 @@ module cnu_tb;
       run("irregular", 0);
     end
 
-    $display("cnu_tb: %0d passed, %0d failed", passed, failed + strays + load_errors);
+    $display("cnu_tb: message held through %0d cycles without a shift, %0d changed", held_cycles, hold_errors);
+    $display("cnu_tb: %0d passed, %0d failed", passed, failed + strays + load_errors + hold_errors);
     if (records.size() == 0) begin
       $fatal(1, "cnu_tb: no records, so nothing was checked");
     end
-    if (failed + strays + load_errors != 0) begin
-      $fatal(1, "cnu_tb: %0d failed record(s), %0d stray or missing output(s), %0d unreadable line(s)", failed, strays, load_errors);
+    if (held_cycles == 0) begin
+      $fatal(1, "cnu_tb: no cycle without a shift, so the message hold was not checked");
+    end
+    if (failed + strays + load_errors + hold_errors != 0) begin
+      $fatal(1, "cnu_tb: %0d failed record(s), %0d stray or missing output(s), %0d unreadable line(s), %0d message change(s) without a shift",
+             failed, strays, load_errors, hold_errors);
     end
     $finish;
   end
