@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci test model-test cases-check cnu-test bench-ci early signoff clean
+.PHONY: all ci test model-test cases-check cnu-test feed-test bench-ci early signoff clean
 
 all: place
 
@@ -23,6 +23,9 @@ cases-check:
 # UNIT TESTS
 cnu-test:
 	CNU_BUILD=build/cnu-test bash tests/cnu/run.sh
+
+feed-test:
+	FEED_BUILD=build/feed-test bash tests/feed/run.sh
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
@@ -48,7 +51,7 @@ slvt-share:
 gds-check:
 	$(PYTHON) scripts/check_gds.py $(GDS)
 
-test: model-test cases-check cnu-test
+test: model-test cases-check cnu-test feed-test
 
 ci: test bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
