@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci test model-test cases-check cnu-test feed-test bench-ci early signoff clean
+.PHONY: all ci test model-test cases-check cnu-test feed-test syndrome-order bench-ci early signoff clean
 
 all: place
 
@@ -26,6 +26,10 @@ cnu-test:
 
 feed-test:
 	FEED_BUILD=build/feed-test bash tests/feed/run.sh
+
+# The testbench's runs with a checker bound into the check-node unit, in RTL simulation only.
+syndrome-order:
+	$(PYTHON) tests/order/run.py --build build/syndrome-order --jobs 4
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
@@ -51,7 +55,7 @@ slvt-share:
 gds-check:
 	$(PYTHON) scripts/check_gds.py $(GDS)
 
-test: model-test cases-check cnu-test feed-test
+test: model-test cases-check cnu-test feed-test syndrome-order
 
 ci: test bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
