@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci test model-test cases-check cnu-test feed-test syndrome-order bench-ci early signoff clean
+.PHONY: all ci test model-test cases-check cnu-test feed-test syndrome-order mutant-tests bench-ci early signoff clean
 
 all: place
 
@@ -30,6 +30,10 @@ feed-test:
 # The testbench's runs with a checker bound into the check-node unit, in RTL simulation only.
 syndrome-order:
 	$(PYTHON) tests/order/run.py --build build/syndrome-order --jobs 4
+
+# Each mutant is applied to a copy of rtl/ under build/, and the test named for it must fail.
+mutant-tests:
+	$(PYTHON) tests/mutants/run.py --build build/mutant-tests
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
@@ -57,7 +61,7 @@ gds-check:
 
 test: model-test cases-check cnu-test feed-test syndrome-order
 
-ci: test bench-ci place-ci equiv-placed early floorplan-check power-sources-check
+ci: test mutant-tests bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 POWER_SOURCES_HEADER = \

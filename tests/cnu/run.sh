@@ -3,19 +3,20 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${CNU_BUILD:-$root/build/cnu/sim}
+rtl=${CNU_RTL:-$root/rtl}
 trace=${1:-$root/tests/cases/cnu_trace.txt}
 shift $(( $# > 0 ? 1 : 0 ))
 
 sources=(
-  "$root/rtl/ldpc_pkg.sv"
-  "$root/rtl/ldpc_code_pkg.sv"
+  "$rtl/ldpc_pkg.sv"
+  "$rtl/ldpc_code_pkg.sv"
   "$root/tests/models/ICGx1_ASAP7_75t_R.sv"
-  "$root/rtl/clk_gate.sv"
-  "$root/rtl/vn_lane.sv"
-  "$root/rtl/presort.sv"
-  "$root/rtl/bubble_cn.sv"
-  "$root/rtl/wb_lane.sv"
-  "$root/rtl/cnu.sv"
+  "$rtl/clk_gate.sv"
+  "$rtl/vn_lane.sv"
+  "$rtl/presort.sv"
+  "$rtl/bubble_cn.sv"
+  "$rtl/wb_lane.sv"
+  "$rtl/cnu.sv"
   "$root/tests/cnu/cnu_tb.sv"
 )
 

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# MUTANTS
+# Each edit reproduces one change of the sign-off draw, or a bad input of a project check, on a copy
+# of rtl/. The old text must stand exactly once on the given line, so an RTL change stops the run.
+MUTANTS = {
+    "draw-13": {
+        "file": "cnu.sv", "line": 147,
+        "old": "(|stage[14:7])", "new": "(|{stage[14:13], 1'b1, stage[11:7]})",
+        "test": "cnu", "expect": r"[1-9]\d* message change\(s\) without a shift",
+        "about": "stage[12] stuck at 1 in the shift enable of the bubble check",
+    },
+    "draw-17": {
+        "file": "cnu_feed.sv", "line": 66,
+        "old": ".clk       (clk),", "new": ".clk       (~clk),",
+        "test": "feed", "expect": r"[1-9]\d* change\(s\) while the clock is low",
+        "about": "clock inverted at the upper feed clock gate",
+    },
+    "draw-26": {
+        "file": "vn_lane.sv", "line": 81,
+        "old": "(k == 0 || !(|(match & SLOTS'((1 << k) - 1))))",
+        "new": "(k == 0 || (COLUMN == 3 && i == 3 && k == 4) || !(|(match & SLOTS'((1 << k) - 1))))",
+        "test": "cnu", "expect": r"cnu_tb: [1-9]\d* failed record\(s\)",
+        "about": "lane 3, candidate 3: the lower-slot match term of slot 4 stuck at 0",
+    },
+    "draw-98": {
+        "file": "wb_lane.sv", "line": 87,
+        "old": "!next_matched[i]", "new": "!(next_matched[i] && !(COLUMN == 8 && i == 2))",
+        "test": "cnu", "expect": r"cnu_tb: [1-9]\d* failed record\(s\)",
+        "about": "lane 8: bit 2 of next_matched stuck at 0 in the match condition",
+    },
+    "order-costliest": {
+        "file": "bubble_cn.sv", "line": 80,
+        "old": "row_cost[other][0] <= row_cost[row][0]", "new": "row_cost[other][0] >= row_cost[row][0]",
+        "test": "order", "expect": r"SYNDROME ORDER check \d+: slot",
+        "about": "selection prefers a costlier head over an earlier row",
+        "also": [(83, "row_cost[other][0] < row_cost[row][0]", "row_cost[other][0] > row_cost[row][0]")],
+    },
+    "order-duplicates": {
+        "file": "bubble_cn.sv", "line": 40,
+        "old": "kept[a] = 1'b0;", "new": "kept[a] = 1'b1;",
+        "test": "order", "expect": r"SYNDROME ORDER check \d+: slot",
+        "about": "duplicate removal keeps every grid entry",
+    },
+}
+
+
+def edit(path, line, old, new):
+    lines = path.read_text().splitlines(keepends=True)
+    if line > len(lines) or lines[line - 1].count(old) != 1:
+        sys.exit(f"mutant tests: {path.name}:{line} does not hold '{old}' once")
+    lines[line - 1] = lines[line - 1].replace(old, new)
+    path.write_text("".join(lines))
+
+
+def make_copy(name, folder):
+    mutant = MUTANTS[name]
+    rtl = folder / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl)
+    target = rtl / mutant["file"]
+    edit(target, mutant["line"], mutant["old"], mutant["new"])
+    for line, old, new in mutant.get("also", []):
+        edit(target, line, old, new)
+    diff = subprocess.run(["diff", "-u", str(ROOT / "rtl" / mutant["file"]), str(target)],
+                          capture_output=True, text=True).stdout
+    (folder / "mutant.diff").write_text(diff)
+    return rtl
+
+
+def command(test, rtl, folder):
+    if test == "cnu":
+        return ["bash", "tests/cnu/run.sh"], {"CNU_RTL": str(rtl), "CNU_BUILD": str(folder / "cnu")}
+    if test == "feed":
+        return ["bash", "tests/feed/run.sh"], {"FEED_RTL": str(rtl), "FEED_BUILD": str(folder / "feed")}
+    if test == "order":
+        return [sys.executable, "tests/order/run.py", "--rtl", str(rtl), "--build", str(folder / "order")], {}
+    raise ValueError(test)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="mutants to run (default: all)")
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "mutant-tests")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(MUTANTS)
+    missed = 0
+    for name in names:
+        mutant = MUTANTS[name]
+        folder = (arguments.build / name).resolve()
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        rtl = make_copy(name, folder)
+        program, variables = command(mutant["test"], rtl, folder)
+        start = time.monotonic()
+        result = subprocess.run(program, cwd=ROOT, env={**os.environ, **variables},
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        seconds = time.monotonic() - start
+        (folder / "test.log").write_text(result.stdout)
+
+        # Only the test's own verdict counts, so a copy that fails to build is not taken as caught.
+        found = re.findall(f".*{mutant['expect']}.*", result.stdout)
+        caught = result.returncode != 0 and bool(found)
+        missed += not caught
+        verdict = "caught" if caught else "MISSED"
+        print(f"{name:18s} {mutant['file']}:{mutant['line']:<4d} {mutant['test']:6s} {verdict:7s} {seconds:5.0f} s  "
+              f"{mutant['about']}")
+        if found:
+            print(f"    {found[0].strip()[:200]}")
+
+    print(f"mutant tests: {len(names) - missed} passed, {missed} failed")
+    if missed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
