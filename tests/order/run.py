@@ -2,6 +2,7 @@
 import argparse
 import json
 import re
+import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -14,6 +15,13 @@ SUMMARY = re.compile(r"^SYNDROME ORDER (\S+): (\d+) checks, (\d+) failed$", re.M
 RUN_SECONDS = 300
 
 
+def sources(design, rtl):
+    files = [str(path) for path in MODELS]
+    files += [str(rtl / Path(name).relative_to("rtl")) for name in design["files"]]
+    files += [str(CHECKER)] + [str(ROOT / name) for name in design["bench"]["files"]]
+    return files
+
+
 def build(design, rtl, folder, jobs):
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
@@ -21,9 +29,7 @@ def build(design, rtl, folder, jobs):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
                "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "bench"]
-    command += [str(path) for path in MODELS]
-    command += [str(rtl / Path(name).relative_to("rtl")) for name in design["files"]]
-    command += [str(CHECKER)] + [str(ROOT / name) for name in bench["files"]]
+    command += sources(design, rtl)
     log = folder / "build.log"
     with log.open("w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -33,10 +39,10 @@ def build(design, rtl, folder, jobs):
     return folder / "obj" / "bench"
 
 
-def run(binary, folder, plusargs, period):
+def run(simulate, folder, plusargs, period):
     name = plusargs.lstrip("+").replace(" +", ",")
     log = folder / f"{name}.log"
-    command = [str(binary)] + plusargs.split() + [f"+period_ns={period}"]
+    command = simulate + plusargs.split() + [f"+period_ns={period}"]
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=RUN_SECONDS)
@@ -68,15 +74,24 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "order")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder, or an edited copy of it")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--simulator", help="command that compiles and runs one run, with {files}, {top} and "
+                                            "{timescale} in it; without it, one Verilator build serves every run")
     arguments = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
-    binary = build(design, arguments.rtl.resolve(), arguments.build, arguments.jobs)
+    rtl = arguments.rtl.resolve()
+    if arguments.simulator:
+        arguments.build.mkdir(parents=True, exist_ok=True)
+        bench = design["bench"]
+        simulate = shlex.split(arguments.simulator.format(files=" ".join(sources(design, rtl)), top=bench["top"],
+                                                          timescale=bench.get("timescale", "1ns/1ps")))
+    else:
+        simulate = [str(build(design, rtl, arguments.build, arguments.jobs))]
     period = design["clocks"][0]["period_ns"]
 
     plusargs = design["bench"]["plusargs"]
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(lambda entry: run(binary, arguments.build, entry, period), plusargs))
+        results = list(pool.map(lambda entry: run(simulate, arguments.build, entry, period), plusargs))
 
     total = 0
     bad = 0
