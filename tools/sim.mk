@@ -67,3 +67,20 @@ xcheck-netlist: $(SIM_CELLS)
 	  --top xprop_tb $(POPPY_OPTIONS) > $(XCHECK_DIR)/netlist.log 2>&1; \
 	  status=$$?; grep -v ': read \|: write ' $(XCHECK_DIR)/netlist.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^xprop: PASS' $(XCHECK_DIR)/netlist.log
+
+# UNIT TESTS AND THE SYNDROME ORDER CHECK IN FOUR STATES
+# The same tests as cnu-test, feed-test and syndrome-order, which build in Verilator like sign-off.
+UNIT_DIR = $(SIM_DIR)/units
+UNIT_RTL = rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv tests/models/ICGx1_ASAP7_75t_R.sv rtl/clk_gate.sv
+
+.PHONY: four-state-tests
+
+four-state-tests:
+	mkdir -p $(UNIT_DIR)
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(UNIT_RTL) rtl/cnu_feed.sv tests/feed/feed_tb.sv --top feed_tb \
+	  $(POPPY_OPTIONS) > $(UNIT_DIR)/feed.log 2>&1; status=$$?; tail -n 2 $(UNIT_DIR)/feed.log; test $$status -eq 0
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(UNIT_RTL) rtl/vn_lane.sv rtl/presort.sv rtl/bubble_cn.sv rtl/wb_lane.sv \
+	  rtl/cnu.sv tests/cnu/cnu_tb.sv --top cnu_tb $(POPPY_OPTIONS) +trace=tests/cases/cnu_trace.txt \
+	  > $(UNIT_DIR)/cnu.log 2>&1; status=$$?; tail -n 3 $(UNIT_DIR)/cnu.log; test $$status -eq 0
+	$(PYTHON) tests/order/run.py --build $(UNIT_DIR)/order --jobs 4 \
+	  --simulator "$(POPPY) sim {files} --top {top} --timescale {timescale} --seed $(SIM_SEED) --threads 1 --build-threads 1"
