@@ -59,7 +59,7 @@ slvt-share:
 gds-check:
 	$(PYTHON) scripts/check_gds.py $(GDS)
 
-test: model-test cases-check cnu-test feed-test syndrome-order
+test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
 ci: test mutant-tests bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
