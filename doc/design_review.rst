@@ -143,7 +143,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - medium
      - Duplicates are removed among the grid rows before selection.
      - test_forced_duplicate_keeps_the_cheaper_entry, test_forced_duplicate_tie_goes_to_the_first_row,
-       +test=duplicate.
+       +test=duplicate, make syndrome-order.
      - Passes.
    * - 13
      - Drop events in consecutive core cycles merge into one axi pulse and are counted once.
@@ -179,8 +179,23 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
        test_frame_without_a_codeword_stops_at_max_iter and test_max_iter_zero_runs_one_iteration
      - 64 pass
    * - ``tests/cnu``
-     - the check-node unit alone against the model's trace, 1,932 checks
-     - passes
+     - the check-node unit alone against the model's trace, 720 records in three runs (2,160
+       checks), including messages that repeat a gf value in two used slots, and the message
+       register held in every cycle without a shift
+     - passes in both simulators
+   * - ``tests/feed``
+     - the CNU input registers against a reference, with data that changes after both clock edges,
+       so a gated register that loads at the falling edge fails
+     - passes in both simulators
+   * - ``make syndrome-order``
+     - a checker bound into the CNU over the 12 testbench runs: the 8 emitted syndromes of each check
+       are the stored message, in non-decreasing cost, with distinct gf values in the slots whose
+       tag is not 15 (31,373 checks)
+     - passes in both simulators
+   * - ``make mutant-tests``
+     - copies of the RTL with the sign-off survivors 13, 17, 26 and 98 and two bad selections, each
+       of which the test named for it must fail
+     - all 6 caught
    * - +test=workload
      - 16 frames back to back, bit-exact, the PERF registers against 1,054, 22 and 8 cycles, and
        throughput

@@ -292,7 +292,10 @@ column j.
 5. The lane also keeps hard_j = h(l,j) * P.g0 for the syndrome test, and P.g0 and P.b_(1-l) for
    the write-back.
 
-The gf values of a stored message are distinct, so at most one x_k can match a candidate.
+The gf values of a stored message are distinct, so at most one x_k can match a candidate. Where two
+slots hold one value all the same, the lower slot is taken, here and in the write-back. The unit
+makes no such message from well-formed posterior words, but the CNU unit test feeds crafted ones
+to hold both lanes to this rule.
 
 Presort and check node
 ----------------------
@@ -311,8 +314,14 @@ Presort and check node
    order.
 
 The costs of a row do not decrease with k, so the selection emits the kept entries in
-(cost, row, k) order. Message costs are then non-decreasing and all gf values in a message are
-distinct. The other six edges contribute only their v_{j,0} to S0.
+(cost, row, k) order. Message costs are then non-decreasing over the 8 slots, and the gf values of
+the slots whose tag is not 15 are distinct, S0 included. Empty slots all hold gf 0 and are not
+counted. The other six edges contribute only their v_{j,0} to S0.
+
+The requirements name an insertion sorter that emits the 8 best syndromes, one per cycle, with
+duplicates removed. The design has none, because duplicate removal ahead of selection and the cost
+order of the selection already give that output. ``make syndrome-order`` checks the rule above on
+every check that the unit processes in the testbench runs (31,373 checks in the 12 runs).
 
 Write-back
 ----------

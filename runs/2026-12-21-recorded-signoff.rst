@@ -63,7 +63,8 @@ Weaknesses that the run shows
 -----------------------------
 
 * Six mutants survived this run (four of the general draw, two of the control draw). The bars were
-  met. Commit 514da84 answers two of them with better tests (see below), and four stay as weaknesses.
+  met. Commit 514da84 answers two of them with better tests of the testbench (see below). The other
+  four are now caught by unit tests, but the testbench still misses them.
 * DRC ran on a fifth of the die's windows, as the check does by default.
 * The memories are the kit's abstract register file, timed with a typical view and a 10% derate and
   powered at the specification's 2 mW, so the paths through them, the power and the IR drop are
@@ -87,18 +88,54 @@ lines and branches), and ``--only gatesim`` passes all runs on the synthesized a
   extrinsic case (12 frames at 2.5 dB, three iterations, 295 such posteriors over the 12 lanes) is
   sent in +test=nonconverge, which now catches it at frame 0, beat 29.
 
-The other four change nothing that we could find a way to observe at the ports. The reasons below
-come from reading the RTL, not from a formal proof, so they stay listed as weaknesses.
+The other four change nothing that the testbench can observe at the ports, and a later
+``signoff run --only mutants`` (344 s, same draw) still reports them as survivors, at 27 of 30 and
+19 of 20. Each one now has a unit-level test that fails on it. ``make mutant-tests`` applies each
+change to a copy of the RTL under ``build/`` and requires the named test to fail with its own
+message, and the same tests pass on the RTL in ``make test``. The target runs in Verilator. We
+also ran the four copies and the two bad selections once by hand in the four-state simulator, and
+each failed there too.
 
-* 13, ``rtl/cnu.sv:147`` (the bubble shift enable stuck at 1): the message register shifts in every
-  cycle. It is read only by the write-back lanes in stages 8 to 15 and by ``msg_port`` at stage 15,
-  and checks come at least 8 cycles apart, so both read the same syndromes as without the mutant.
-* 17, ``rtl/clk_gate.sv:9`` (the clock of the upper feed clock gate inverted): its registers load
-  half a cycle early from registers that hold their values over the whole cycle, and the next stage
-  reads them one edge later. In zero-delay simulation nothing changes. In silicon it is a half-cycle
-  path, which timing would judge.
-* 26, ``rtl/vn_lane.sv:81`` (lane 3), and 98, ``rtl/wb_lane.sv:87`` (lane 8): both matter only when
-  two used slots of one stored message hold the same GF value. Every message that the unit writes
-  has distinct GF values in its used slots, because duplicate removal keeps one entry per grid delta,
-  and a stored message is read only in later iterations of the frame that wrote it. A probe over all
-  twelve runs (not part of the bench) saw no equal values in 31,374 written and 20,736 read messages.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 34
+
+   * - mutant
+     - change
+     - test
+     - failure on the copy
+   * - 13
+     - ``stage[12]`` stuck at 1 in the shift enable (``rtl/cnu.sv:147``)
+     - ``tests/cnu``
+     - 6,259 message changes without a shift
+   * - 17
+     - clock inverted at the upper feed clock gate (``rtl/clk_gate.sv:9``)
+     - ``tests/feed``
+     - 3,988 comparisons, and 658 loads while the clock is low
+   * - 26
+     - lane 3, candidate 3: the lower-slot term of slot 4 stuck at 0 (``rtl/vn_lane.sv:81``)
+     - ``tests/cnu``
+     - 12 records (4 records in each of 3 runs)
+   * - 98
+     - lane 8: bit 2 of ``next_matched`` stuck at 0 (``rtl/wb_lane.sv:87``)
+     - ``tests/cnu``
+     - 3 records (1 record in each of 3 runs)
+
+* 13: the message register shifts in every cycle. It is read only by the write-back lanes in
+  stages 8 to 15 and by ``msg_port`` at stage 15, and checks come at least 8 cycles apart, so both
+  read the same syndromes as without the mutant. The unit test now compares the message register
+  across every cycle without a shift (13,041 such cycles) and fails when it changes.
+* 17: the upper feed registers load at the falling edge, half a cycle early, from bank registers
+  that hold their values over the whole cycle, so no zero-delay run sees a difference. In silicon
+  it is a half-cycle path that timing would judge. The feed test changes its data after both
+  edges and fails when a gated register changes while the clock is low.
+* 26 and 98: both matter only when two used slots of one message hold the same gf value. The
+  unit writes no such message from well-formed posterior words, and a stored message is read only
+  in later iterations of the frame that wrote it, so the ports can't reach them. A probe over all
+  twelve runs (not part of the testbench) saw no equal values in 31,374 written and 20,736 read
+  messages. The CNU trace now holds 28 records whose stored message repeats each gf value in
+  every pair of slots and 48 whose new message repeats S0 in a later slot that matches each
+  candidate of each lane. The old trace passes both copies, and the new one fails them.
+
+No equivalence proof was run for these four, because a test catches each one. The mutant score
+of sign-off comes from its own testbench runs and stays at 27 of 30 and 19 of 20.

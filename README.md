@@ -55,8 +55,11 @@ Closed in this state:
 
 - Reference model with 64 tests, and generated test vectors (`model/`, `tests/cases/`).
 - Full RTL at the specification's size, one module per file (`rtl/`), frozen.
-- Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator, and
-  a bit-exact unit test of the check-node unit (`tests/cnu/`).
+- Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator, a
+  bit-exact unit test of the check-node unit (`tests/cnu/`), a unit test of its input registers
+  (`tests/feed/`), and a checker bound into the unit that holds the 8 syndromes of every check in the
+  twelve runs to distinct gf values and cost order (`tests/order/`, 31,373 checks), each passing in both
+  simulators.
 - Constraints by mode (`constraints/`), synthesis, the seven-layer platform, floorplan, pins, power grid,
   scan insertion, placement, clock tree, routing, GDS and an ECO stage (`flow/`, `tools/`).
 - Hand-off views from `make views`: GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and
@@ -71,8 +74,9 @@ Open (see `signoff/pending` and `runs/`):
 - The iteration goal of 560 cycles is met only with two check-node units; the first synthesis set one unit,
   which is nearest the planned size (runs/2026-12-21-first-synthesis.rst).
 - Four mutants survive the testbench of 514da84 (27 of 30 and 19 of 20 caught; the recorded run, on the
-  earlier testbench, caught 26 and 18). We found no way to observe them at the ports; the reasons are in
-  runs/2026-12-21-recorded-signoff.rst.
+  earlier testbench, caught 26 and 18). The testbench can't observe them at the ports. Unit tests now
+  catch all four on mutated copies of the RTL (`make mutant-tests`), but sign-off's score counts only
+  its own testbench runs. The reasons are in runs/2026-12-21-recorded-signoff.rst.
 - The memories are the kit's abstract register file with a typical-only timing view and the
   specification's 2 mW each, so the paths through them, the power and the IR drop are estimates.
 
@@ -83,8 +87,9 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated files up to date, check-node unit test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the feed-point check |
-| `make test` | model tests, generated files and the check-node unit test only |
+| `make ci` | the test command: `make test`, the mutant tests, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the feed-point check |
+| `make test` | model tests, generated files, the check-node unit and input-register tests and the syndrome order check, each in Verilator and in the four-state simulator (about 2 minutes) |
+| `make mutant-tests` | each surviving sign-off mutant and two bad selections on a copy of the RTL, which the test named for it must fail (about 3.5 minutes) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, grid, scan and placement into `build/layout/` |
 | `make cts`, `make route`, `make final`, `make eco` | clock tree, routing, final reports and GDS, an ECO round |
