@@ -76,12 +76,14 @@ power-sources-check:
 	tail -n +4 signoff/power_sources.toml | cmp - build/layout/power_sources.toml
 
 # WHOLE SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. A release
+# run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
 SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check
+SIGNOFF_ARGS ?=
 
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldpc_dec || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \
 	exit $$status
 
