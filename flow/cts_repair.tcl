@@ -7,7 +7,7 @@ clock_report cts_tree
 # Each memory gets a buffer of its own on the register tree, fed from the tree net at which the
 # memory pins come closest to MEMORY_CLOCK_LEAD ahead of the bank's input registers. The early
 # clock meets the memories' hold with few buffers and is paid by the read path. The buffer
-# stands beside the net's driver, halfway or beside the memory, whichever comes closest. Wire
+# stands beside the net's driver, halfway or beside the memory, whichever scores best. Wire
 # on the tree net shifts the registers below it, so the nearer places win a tie.
 # The lead is measured at the fast corner, where the memories' hold is checked. A long tap is
 # mostly wire, which does not speed up with the corner as the tree's cells do, so a tap chosen
@@ -79,9 +79,38 @@ proc tap_target {memory lead} {
   expr {[mean [lmap pin [bank_input_clock_pins $memory] {rise_arrival $pin core_clk fast}]] - $lead}
 }
 
+# Mean fast arrival at the loads of a tree net other than the tap buffer.
+proc load_arrival {net buffer} {
+  set arrivals {}
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      set arrival [rise_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" core_clk fast]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return 0.0
+  }
+  return [mean $arrivals]
+}
+
+# A tap is scored by how far it misses the target and by how much it delays the rest of its
+# tree net, since every register below that net moves with it.
 proc choose_tap {memory buffer target} {
+  set nets [tree_nets_above [bank_input_clock_pins $memory]]
+  set old [[$buffer findITerm A] getNet]
+  if {$old ne "NULL"} {
+    disconnect_pin [$old getName] [$buffer getName]/A
+  }
+  estimate_parasitics -placement
+  set base [dict create]
+  foreach net $nets {
+    dict set base $net [load_arrival $net $buffer]
+  }
   set best {}
-  foreach net [tree_nets_above [bank_input_clock_pins $memory]] {
+  foreach net $nets {
     foreach share {0.0 0.5 1.0} {
       move_tap $buffer $net $share $memory
       estimate_parasitics -placement
@@ -89,16 +118,17 @@ proc choose_tap {memory buffer target} {
       if {$arrival eq ""} {
         continue
       }
-      set score [expr {abs($arrival - $target) + 5.0 * $share}]
+      set shift [expr {[load_arrival $net $buffer] - [dict get $base $net]}]
+      set score [expr {abs($arrival - $target) + max($shift, 0.0) + 5.0 * $share}]
       if {$best eq {} || $score < [lindex $best 0]} {
-        set best [list $score $net $share $arrival]
+        set best [list $score $net $share $arrival $shift]
       }
     }
   }
-  lassign $best score net share arrival
+  lassign $best score net share arrival shift
   move_tap $buffer $net $share $memory
-  puts [format "cts memory tap: %-22s on %-26s at %.1f, fast pin %6.1f ps for %6.1f ps" \
-    $memory $net $share $arrival $target]
+  puts [format "cts memory tap: %-22s on %-26s at %.1f, fast pin %6.1f ps for %6.1f ps, net delayed %4.1f ps" \
+    $memory $net $share $arrival $target $shift]
 }
 
 set block [ord::get_db_block]
@@ -137,6 +167,60 @@ dict for {memory buffer} $buffers {
 detailed_placement
 estimate_parasitics -placement
 clock_report cts_taps
+
+# AXI_CLK INSERTION
+# The axi_clk tree has two levels for its 151 registers and reaches them far ahead of core_clk.
+# The clocks share their rising edges, so that offset would fall on every crossing and on the
+# top's view of the block. Buffers are added one at a time between the port and the tree's
+# root, as long as the next one is expected to bring the worse corner's offset closer to zero.
+proc axi_offsets {core_insertion} {
+  lmap scene {slow fast} {
+    expr {[register_insertion axi_clk $scene] - [dict get $core_insertion $scene]}
+  }
+}
+
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+set core_insertion [dict create]
+foreach scene {slow fast} {
+  dict set core_insertion $scene [register_insertion core_clk $scene]
+}
+set root_pins [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]
+if {[llength $root_pins] != 1} {
+  error "axi_clk port net has [llength $root_pins] loads, expected the tree's root alone"
+}
+set load [get_full_name $root_pins]
+set root [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $root_pins]]]
+lassign [$root getLocation] root_x root_y
+set place [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+
+set offsets [axi_offsets $core_insertion]
+set step {}
+set delay_buffers 0
+while {[tcl::mathfunc::max {*}$offsets] < 0} {
+  if {$step ne {}} {
+    set expected [lmap offset $offsets change $step {expr {$offset + $change}}]
+    if {[worst_offset $expected] >= [worst_offset $offsets]} {
+      break
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $::env(AXI_CLOCK_DELAY_BUFFER) -load_pins [list $load] \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay -location $place]
+  set buffer_name [get_full_name $buffer]
+  [[[[ord::get_db_block] findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
+  set load $buffer_name/A
+  incr delay_buffers
+  estimate_parasitics -placement
+  set new_offsets [axi_offsets $core_insertion]
+  set step [lmap new $new_offsets old $offsets {expr {$new - $old}}]
+  set offsets $new_offsets
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts axi_clk insertion: %d buffers, offset %.1f ps slow, %.1f ps fast" $delay_buffers {*}[axi_offsets $core_insertion]]
+clock_report cts_balance
 
 # SETUP AND HOLD
 # Setup is repaired first, so that hold buffers are counted alone.

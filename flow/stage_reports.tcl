@@ -60,8 +60,32 @@ proc memories {} {
   return [lsort -dictionary $found]
 }
 
+# Mean rising-edge arrival at the clock pins of a clock's registers, memories left out, in ps.
+proc register_insertion {clock scene} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"} {
+      continue
+    }
+    set arrival [rise_arrival [get_full_name $pin] $clock $scene]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "register_insertion: no register of $clock sees a rising edge at $scene"
+  }
+  return [mean $arrivals]
+}
+
 proc clock_report {stage} {
   foreach scene {slow fast} {
+    # Insertion of each clock and the offset between the two
+    set core_insertion [register_insertion core_clk $scene]
+    set axi_insertion [register_insertion axi_clk $scene]
+    puts [format "%s clock insertion: %s core_clk %.1f ps, axi_clk %.1f ps, offset %.1f ps" $stage $scene \
+      $core_insertion $axi_insertion [expr {$axi_insertion - $core_insertion}]]
+
     foreach clock {core_clk axi_clk} {
       with_output_to_variable latency [list report_clock_latency -clocks $clock -scenes $scene -digits 1]
       with_output_to_variable setup_skew [list report_clock_skew -setup -clocks $clock -scenes $scene -digits 1]
