@@ -189,10 +189,10 @@ floorplan-check check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --config flow/config.mk \
 	  --synth-netlist $(LAYOUT_RESULTS)/1_2_yosys.v --lef $(LAYOUT_LEFS) --sources $(LAYOUT_DIR)/power_sources.txt
 
-picture:
+picture: $(LAYOUT_FINAL)/ldpc_dec.gds
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(LAYOUT_DIR))/platform QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(LAYOUT_THREADS) -exit $(abspath flow/picture.tcl)
-	convert $(LAYOUT_DIR)/ldpc_dec_placed_full.png -resize 800x -colors 64 $(LAYOUT_DIR)/ldpc_dec_placed.png
+	convert $(LAYOUT_DIR)/ldpc_dec_routed_full.png -resize 800x -colors 64 $(LAYOUT_DIR)/ldpc_dec_routed.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/orfs $(LAYOUT_DIR)/platform
