@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import subprocess
 import sys
+import tempfile
 from decimal import Decimal
 from pathlib import Path
 
@@ -11,6 +13,28 @@ TRACK_PITCH = Decimal("0.192")
 KEEP_OUT = Decimal("0.048")
 SIGNAL_LAYERS = {"M4", "M5"}
 SUPPLY_LAYER = "M7"
+STA = "sta"
+STA_TIMEOUT_S = 900
+
+SDC_COMMANDS = {
+    "set", "expr", "list", "current_design", "current_instance", "set_hierarchy_separator", "set_units",
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+}
+FILE_COMMANDS = {
+    "source", "read_sdc", "include", "open", "exec", "load", "file", "glob", "cd", "package", "auto_load",
+    "read_liberty", "read_verilog", "read_spef", "read_sdf", "read_db", "read_lef", "read_def",
+}
 
 
 # ABSTRACT
@@ -97,6 +121,161 @@ def read_die(path):
     return (Decimal(area.group(1)) / scale).normalize(), (Decimal(area.group(2)) / scale).normalize()
 
 
+# HAND-OFF CONSTRAINTS
+def tcl_commands(text, line=1):
+    """Return (line, command) for every command of a Tcl script, nested ones included."""
+    found = []
+    position = 0
+    while position < len(text):
+        character = text[position]
+        if character in " \t;\n" or text.startswith("\\\n", position):
+            line += character == "\n" or text.startswith("\\\n", position)
+            position += 2 if text.startswith("\\\n", position) else 1
+            continue
+        if character == "#":
+            while position < len(text) and text[position] != "\n":
+                if text.startswith("\\\n", position):
+                    line += 1
+                    position += 1
+                position += 1
+            continue
+        first = True
+        while position < len(text) and text[position] not in ";\n":
+            if text[position] in " \t":
+                position += 1
+                continue
+            if text.startswith("\\\n", position):
+                line += 1
+                position += 2
+                continue
+            start_line = line
+            word, position, line, nested = tcl_word(text, position, line)
+            if first:
+                found.append((start_line, word))
+                first = False
+            found.extend(nested)
+    return found
+
+
+def tcl_word(text, position, line):
+    nested = []
+    if text[position] == "{":
+        depth = 0
+        start = position
+        while position < len(text):
+            character = text[position]
+            if character == "\\":
+                line += text[position + 1:position + 2] == "\n"
+                position += 2
+                continue
+            line += character == "\n"
+            depth += {"{": 1, "}": -1}.get(character, 0)
+            position += 1
+            if depth == 0:
+                return text[start + 1:position - 1], position, line, nested
+        raise ValueError(f"unmatched brace from line {line}")
+    quoted = text[position] == '"'
+    position += quoted
+    word = []
+    while position < len(text):
+        character = text[position]
+        if quoted and character == '"':
+            return "".join(word), position + 1, line, nested
+        if not quoted and character in " \t;\n":
+            break
+        if character == "\\":
+            word.append(text[position:position + 2])
+            line += text[position + 1:position + 2] == "\n"
+            position += 2
+            continue
+        if character == "[":
+            end = closing_bracket(text, position)
+            nested.extend(tcl_commands(text[position + 1:end], line))
+            line += text.count("\n", position, end)
+            word.append(text[position:end + 1])
+            position = end + 1
+            continue
+        line += character == "\n"
+        word.append(character)
+        position += 1
+    if quoted:
+        raise ValueError(f"unmatched quote at line {line}")
+    return "".join(word), position, line, nested
+
+
+def closing_bracket(text, position):
+    depth = 0
+    braces = 0
+    while position < len(text):
+        character = text[position]
+        if character == "\\":
+            position += 2
+            continue
+        if character == "{":
+            braces += 1
+        elif character == "}":
+            braces -= 1
+        elif braces == 0 and character == "[":
+            depth += 1
+        elif braces == 0 and character == "]":
+            depth -= 1
+            if depth == 0:
+                return position
+        position += 1
+    raise ValueError("unmatched bracket")
+
+
+def sdc_faults(path):
+    """Every command of a hand-off SDC must be an SDC command, and none may read another file."""
+    faults = []
+    commands = tcl_commands(path.read_text())
+    for line, command in commands:
+        if command in FILE_COMMANDS:
+            faults.append(f"{path.name} line {line}: {command} reads another file")
+        elif command not in SDC_COMMANDS:
+            faults.append(f"{path.name} line {line}: {command} is not an SDC command")
+    names = {command for _, command in commands}
+    for needed in ("create_clock", "set_input_delay", "set_output_delay"):
+        if needed not in names:
+            faults.append(f"{path.name} has no {needed}")
+    return faults
+
+
+def sta_read_faults(sdc, netlist, liberty):
+    """Read one SDC in a plain timer with the netlist. Any message while it reads is a fault."""
+    script = "\n".join([
+        *(f"read_liberty {{{path.resolve()}}}" for path in liberty),
+        f"read_verilog {{{netlist.resolve()}}}",
+        f"link_design {TOP}",
+        "puts {views check: sdc begin}",
+        f"if {{[catch {{read_sdc {{{sdc.resolve()}}}}} message]}} {{ puts $message; exit 1 }}",
+        "puts {views check: sdc end}",
+        "puts \"views check: [llength [all_clocks]] clocks\"",
+        "exit 0",
+    ])
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as stream:
+        stream.write(script + "\n")
+        stream.flush()
+        try:
+            run = subprocess.run([STA, "-no_init", "-exit", stream.name], stdout=subprocess.PIPE,
+                                 stderr=subprocess.STDOUT, text=True, timeout=STA_TIMEOUT_S)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return [f"{sdc.name}: the timer did not run: {error}"]
+    output = run.stdout.splitlines()
+    if "views check: sdc end" not in output:
+        tail = [line for line in output if line.startswith(("Error", "Warning"))][-1:] or output[-1:]
+        return [f"{sdc.name}: not read, exit {run.returncode}: {tail}"]
+    read = output[output.index("views check: sdc begin") + 1:output.index("views check: sdc end")]
+    messages = [line for line in read if re.match(r"(Warning|Error)\b", line)]
+    clocks = [line for line in output if line.startswith("views check:") and line.endswith(" clocks")]
+    print(f"views check: {sdc.name}: read in {STA} with {liberty[0].name} and the rest, {len(messages)} messages, "
+          f"{clocks[0].split()[2] if clocks else 'no'} clocks")
+    faults = [f"{sdc.name}: {message}" for message in messages[:5]]
+    if run.returncode != 0:
+        faults.append(f"{sdc.name}: the timer ended with exit {run.returncode}")
+    return faults
+
+
 def near_reserve(rect):
     # Distance test of a shape's x span against every reserved centre it could reach
     left, right = rect[0], rect[2]
@@ -115,6 +294,11 @@ def main():
     parser.add_argument("--lib", type=Path, nargs="+", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="the final DEF, for the die")
+    parser.add_argument("--sdc", type=Path, nargs="+", action="append", default=[],
+                        help="hand-off SDC files of one corner; once for each corner")
+    parser.add_argument("--sta-liberty", type=Path, nargs="+", action="append", default=[],
+                        help="cell Liberty that the SDC files of the same place in the order are read with, in a "
+                             "plain timer with the netlist")
     args = parser.parse_args()
 
     faults = []
@@ -169,6 +353,21 @@ def main():
         faults.append("the abstract has no M7 blockage")
     print(f"views check: {sum(layer == 'M7' for layer, _ in blockages)} M7 blockages, "
           f"{len(on_reserve)} within {KEEP_OUT} um of a reserved centre")
+
+    # Hand-off constraints
+    if len(args.sdc) != len(args.sta_liberty):
+        faults.append(f"{len(args.sdc)} groups of SDC files but {len(args.sta_liberty)} of Liberty to read them with")
+    for group, liberty in zip(args.sdc, args.sta_liberty):
+        for sdc in group:
+            try:
+                found = sdc_faults(sdc)
+            except (OSError, ValueError) as error:
+                faults.append(f"{sdc}: {error}")
+                continue
+            faults.extend(found)
+            print(f"views check: {sdc.name}: {len(found)} faults in its commands")
+            if not found:
+                faults.extend(sta_read_faults(sdc, args.netlist, liberty))
 
     for fault in faults:
         print(f"views check: FAIL: {fault}")
