@@ -46,7 +46,9 @@ LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
 LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
   flow/route_layers.tcl flow/route_report.tcl flow/final_report.tcl flow/eco.tcl
-LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
+# The views scripts read only the final database, and the views rule names them itself.
+LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl \
+  $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(LAYOUT_SCRIPTS)
 	rm -rf $(LAYOUT_RESULTS) $(abspath $(LAYOUT_DIR))/orfs/logs $(abspath $(LAYOUT_DIR))/orfs/reports
@@ -154,12 +156,20 @@ $(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl
 # input driver, which the timing model would otherwise count into every arc.
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_SDC  = $(VIEWS_DIR)/ldpc_dec_views.sdc
+VIEW_MODES = func shift
+VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),ldpc_dec_$(mode)_slow.sdc ldpc_dec_$(mode)_fast.sdc)
 VIEW_FILES = ldpc_dec.gds ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_fast.lib ldpc_dec.v ldpc_dec.spef \
-  ldpc_dec_func.sdc ldpc_dec_shift.sdc ldpc_dec_top.tcl
+  $(VIEW_SDCS) ldpc_dec_top.tcl
+
+# The mode SDCs are written back from a session on the final database at each corner, so that
+# they hold the port budgets as numbers against a register clock pin and need no other file.
+# The check reads each of them in a plain timer with the netlist and that corner's Liberty.
+view_liberty = $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_DIR)/platform/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
+  $(LAYOUT_MEMORY)
 
 views: $(VIEWS_DIR)/manifest.txt
 
-$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl scripts/abstract_reserve.py \
+$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py \
                           scripts/check_views.py constraints/func.sdc constraints/shift.sdc handoff/ldpc_dec_top.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
@@ -169,16 +179,22 @@ $(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl scripts/a
 	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
 	  test -s $(VIEWS_DIR)/ldpc_dec_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	  $(LAYOUT_BACKEND) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_MODE=$$mode \
+	    MODE_SDC=$(abspath constraints/$$mode.sdc) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner; \
+	  test -s $(VIEWS_DIR)/ldpc_dec_$${mode}_$$corner.sdc || { echo "views: no $$mode SDC at $$corner"; exit 1; }; \
+	done; done
 	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEWS_DIR)/ldpc_dec.lef
 	rm $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEW_SDC)
 	cp $(LAYOUT_FINAL)/ldpc_dec.gds $(LAYOUT_FINAL)/ldpc_dec.v $(VIEWS_DIR)/
 	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/ldpc_dec.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/ldpc_dec_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/ldpc_dec_shift.sdc
 	cp handoff/ldpc_dec_top.tcl $(VIEWS_DIR)/
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/ldpc_dec.lef \
 	  --lib $(VIEWS_DIR)/ldpc_dec_slow.lib $(VIEWS_DIR)/ldpc_dec_fast.lib \
-	  --netlist $(VIEWS_DIR)/ldpc_dec.v --def $(LAYOUT_FINAL)/ldpc_dec.def
+	  --netlist $(VIEWS_DIR)/ldpc_dec.v --def $(LAYOUT_FINAL)/ldpc_dec.def \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
 	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > manifest.txt
 
 # CHECKS AND PICTURE
