@@ -117,25 +117,29 @@ Hand-off views
 ``manifest.txt`` of their checksums. The views are build results and are not kept in the
 repository.
 
-==========================  ==========================================================================
-file                        content
-==========================  ==========================================================================
-``ldpc_dec.gds``            the block layout, memories as empty cells
-``ldpc_dec.lef``            outline, pins and blockages; M7 is blocked everywhere but on the reserved
-                            tracks, and the property ``LDPC_M7_RESERVED_TRACKS`` states them
-``ldpc_dec_slow.lib``       timing model at SS, 0.63 V, 100 C
-``ldpc_dec_fast.lib``       timing model at FF, 0.77 V, 0 C
-``ldpc_dec.v``              the final netlist with the scan chains
-``ldpc_dec.spef``           parasitics extracted from the routed block
-``ldpc_dec_func.sdc``       functional constraints
-``ldpc_dec_shift.sdc``      scan shift constraints
-``ldpc_dec_top.tcl``        set-up script for the top
-==========================  ==========================================================================
+============================  ========================================================================
+file                          content
+============================  ========================================================================
+``ldpc_dec.gds``              the block layout, memories as empty cells
+``ldpc_dec.lef``              outline, pins and blockages; M7 is blocked everywhere but on the reserved
+                              tracks, and the property ``LDPC_M7_RESERVED_TRACKS`` states them
+``ldpc_dec_slow.lib``         timing model at SS, 0.63 V, 100 C
+``ldpc_dec_fast.lib``         timing model at FF, 0.77 V, 0 C
+``ldpc_dec.v``                the final netlist with the scan chains
+``ldpc_dec.spef``             parasitics extracted from the routed block
+``ldpc_dec_func_slow.sdc``    functional constraints at SS
+``ldpc_dec_func_fast.sdc``    functional constraints at FF
+``ldpc_dec_shift_slow.sdc``   scan shift constraints at SS
+``ldpc_dec_shift_fast.sdc``   scan shift constraints at FF
+``ldpc_dec_top.tcl``          set-up script for the top
+============================  ========================================================================
 
 ``make views`` fails unless the abstract, both timing models and the netlist have the same ports
 with the same directions, the abstract has the size of the die, signal pins lie on M4 and M5 and
 supply pins at the M7 strap ends, and no M7 shape of the abstract comes within 48 nm of a reserved
-track, including the top's first track past the east edge (x = 190.096 um).
+track, including the top's first track past the east edge (x = 190.096 um). It also fails unless every SDC
+file holds SDC commands only, none of which reads another file, and reads in OpenSTA with the netlist
+and its corner's cell Liberty without a warning or an error.
 
 Each timing model is written in a session with its corner alone, from the functional constraints
 without the input driver, so that the driver's delay is not counted into the model's arcs. The models
@@ -145,9 +149,17 @@ The set-up script reads the abstract and both timing models, with the top's corn
 fast, and gives the placement rules (orientation R0, origin on a multiple of 0.192 um so that the
 reserve stays on the top's M7 track grid), the supply connection and the block's IR budget.
 
-The two SDC files source the sign-off command's helper for the port delays at the mean clock arrival
-(``/opt/signoff/sdc.tcl``). They describe the block alone. At the top, the timing models stand in
-for the block.
+Each SDC file reads on its own. It is written by the timer from a session on the final database
+with the parasitics of its corner, after the mode's constraints have been applied, so the port
+delays stand as numbers and the clocks are propagated. The delays count from the clock pin of one
+register whose clock arrival lies at the mean of the block's registers (``-reference_pin``). That
+register is chosen at each corner, which is why each corner has a file of its own.
+
+Timers differ at an output with a reference pin. Sign-off takes the pin as the capturing clock, early
+for setup and late for hold, with reconvergence credit. OpenSTA 3.1.0 takes the other arrival without
+the credit, so its output slacks in the layout of 3fb0279 came out up to 33 ps larger in both checks.
+
+The SDC files describe the block alone. At the top, the timing models stand in for the block.
 
 The kit provides no layout for ``fakeregfile_128x64``, only its LEF, Liberty and a simulation model,
 so the memory cells in the block's GDS are empty.

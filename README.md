@@ -60,8 +60,8 @@ Closed in this state:
 - Constraints by mode (`constraints/`), synthesis, the seven-layer platform, floorplan, pins, power grid,
   scan insertion, placement, clock tree, routing, GDS and an ECO stage (`flow/`, `tools/`).
 - Hand-off views from `make views`: GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and
-  FF, netlist, SPEF, both mode SDCs and the set-up script for the top (`handoff/ldpc_dec_top.tcl`), held
-  to each other by `scripts/check_views.py`.
+  FF, netlist, SPEF, an SDC for each mode and corner that needs no other file, and the set-up script for
+  the top (`handoff/ldpc_dec_top.tcl`), held to each other by `scripts/check_views.py`.
 - The project's own checks: floorplan and scan targets, scan shift through every chain, the four-state
   reset check, the SLVT share and the GDS hand-over check (`scripts/`, `tests/scan/`, `tests/xprop/`),
   each seen to fail on a bad input.
