@@ -5,12 +5,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Each corner's timing view is written in a session of its own, because with both corners
 # loaded the fast view takes the slow corner's clock-to-output delays.
 set scene [lindex $::env(CORNERS) 0]
+# The parasitics come first, so that the port budgets count from the register at the mean
+# clock arrival on extracted wires, as in sign-off.
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # TIMING VIEW
 file mkdir $::env(VIEWS_DIR)
