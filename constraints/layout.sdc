@@ -1,11 +1,16 @@
 # SCAN ENABLE IN THE LAYOUT
 # Read after func.sdc by placement and routing only. Held by case analysis, the scan_en tree
-# carries no slew, so repair never sizes it. Here scan_en is left free and timed as a core_clk
-# input. It is static in both modes, so it is given no external delay, which also keeps the
-# path through the scan output gates from taking the whole port budget twice.
+# carries no slew, so repair never sizes it. Here scan_en is left free, so that its nets carry
+# slew and are repaired for it.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+# Every path from scan_en is cut. Both sign-off modes hold scan_en constant by case analysis, so
+# none of these paths is timed there, and the block has no capture mode at speed. Timed here,
+# the paths to scan_out[7] and to the memory enables became the worst ends of repair, which then
+# left the functional paths with less slack.
+set_false_path -from [get_ports scan_en]
 
 # HOLD AT THE INPUTS
 # The top may drive an input with no driver cell and 0 ps of minimum delay. Sign-off times the
