@@ -6,11 +6,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
-# Every path from scan_en is cut. Both sign-off modes hold scan_en constant by case analysis, so
-# none of these paths is timed there, and the block has no capture mode at speed. Timed here,
-# the paths to scan_out[7] and to the memory enables became the worst ends of repair, which then
-# left the functional paths with less slack.
-set_false_path -from [get_ports scan_en]
+# scan_en is static in both modes and sign-off times it in neither, so its paths get four
+# periods. At one period the paths to scan_out[7] and to the memory enables were at times the
+# worst of the layout, and setup repair spent itself on them instead of the functional paths.
+# A false path would leave the SE pins unconstrained, which the placement check refuses.
+set_max_delay -from [get_ports scan_en] [expr {4 * $core_period}]
 
 # HOLD AT THE INPUTS
 # The top may drive an input with no driver cell and 0 ps of minimum delay. Sign-off times the
