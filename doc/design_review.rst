@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by reviewers who worked
 concrete cases through it and recomputed its budgets. Rows 1 to 9 come from that review. Rows 10 to
 13 come from a second review of the algorithm, the streams and the resets, made after the plan was
-fixed. Row 14 concerns the code table, which was replaced after the plan. Every finding held, and the
-specification carries the fixes.
+fixed. Row 14 concerns the code table, which was replaced after the plan. Rows 15 to 24 come from a
+review of the landed layout, scripts, tests and documents of commit 5a7b723. Every finding held, and
+the specification carries the fixes.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -161,6 +162,89 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        the fewest weight-6 walks. The model checks the rules whenever it loads the table.
      - test_rules_reject_a_weight_four_codeword.
      - Passes.
+   * - 15
+     - axi_clk reaches its registers about 230 ps (SS) and 135 ps (FF) ahead of core_clk, and the
+       two clocks share their rising edges, so the offset falls on every crossing and on the top.
+     - medium
+     - A chain of tree buffers at the axi_clk root, sized one buffer at a time after the memory
+       taps, brings the mean insertions within 10 ps at both corners.
+     - The clock report of every stage (``clock insertion`` lines) and the recorded sign-off's
+       clocks check (runs/2026-12-21-clock-balance-and-memory-taps.rst,
+       runs/2026-12-21-release-signoff.rst).
+     - Passes.
+   * - 16
+     - The memory clock pins lead their bank-side input registers by 3.2 to 27.2 ps at FF against the
+       planned 40 ps, and hold repair adds about 3,300 buffers.
+     - medium
+     - Taps may sit one tree level higher, and a tap's score counts the delay that it adds to its
+       net. The leads reach about 40 ps on 13 of 14 memories. The hold buffers turned out to sit on
+       the scan shift paths (three quarters) and lane registers, with almost none at the memories.
+     - The memory lines of the clock report, and the hold-buffer counts traced to their ends
+       (runs/2026-12-21-clock-balance-and-memory-taps.rst).
+     - Passes. Leads and counts in the release record.
+   * - 17
+     - Setup slack at sign-off fell from +59.0 to +37.8 ps when the layout freed scan_en, and the
+       cause was not traced.
+     - low
+     - Timed in the layout, the scan_en paths to scan_out[7] and the memory enables became the
+       worst ends of repair. The layout constraints now cut every path from scan_en, which both
+       sign-off modes hold constant.
+     - Sign-off's slack on layouts of four placement seeds for each set of constraints
+       (runs/2026-12-21-scan-enable-paths.rst).
+     - Passes.
+   * - 18
+     - The hand-off SDC files source the sign-off command's helper from its install location,
+       which chip integration will not have.
+     - medium
+     - ``make views`` writes each mode's constraints for each corner from a timing session on the
+       final database, with the port budgets as numbers.
+     - The views check, which fails on any command that reads another file and reads each file
+       in a plain timer with the netlist and that corner's Liberty.
+     - Passes.
+   * - 19
+     - The fast timing view shows -1.0 ps of hold at scan_in[0] with no input driver, so the top
+       would inherit a negative margin.
+     - medium
+     - The layout repairs input hold as if every input arrived 15 ps early, more than the 13.4 ps
+       that the sign-off driver is worth at any input. The views read the parasitics before the
+       constraints.
+     - The hold report of the fast timing view's session, with 0 ps minimum input delay and no
+       driver (runs/2026-12-21-input-hold.rst).
+     - Passes.
+   * - 20
+     - DRC ran on 56 of the die's 280 windows, the command's default draw.
+     - low
+     - Four more draws of windows on the release layout.
+     - ``signoff run --only drc`` with four other seeds (runs/2026-12-21-release-signoff.rst).
+     - See the release record.
+   * - 21
+     - Four mutant survivors (13, 17, 26, 98) were answered by reading only.
+     - medium
+     - Unit tests catch each one on a mutated copy of the RTL. The sign-off testbench still cannot
+       observe them at the ports.
+     - ``make mutant-tests``, ``tests/cnu``, ``tests/feed``.
+     - Passes. Still survivors of the sign-off draw.
+   * - 22
+     - The requirements name an insertion sorter, and the design has none.
+     - low
+     - Duplicates are removed among the grid rows ahead of selection, and the selection emits in cost
+       order, so no sorter is needed. The specification states the departure.
+     - ``make syndrome-order``, over every check of the 12 testbench runs.
+     - Passes.
+   * - 23
+     - The specification plans about 50,000 placed instances, and the block places about 66,000.
+     - low
+     - The planned size is corrected with its reason (a CNU costs about 46,000 cells against the
+       plan's 20,000). The design is neither padded nor cut.
+     - The placed-cell count of each run in ``runs/``.
+     - Corrected.
+   * - 24
+     - The README's picture shows the placed design, not the signed-off layout.
+     - low
+     - ``make picture`` draws the routed block with its pins, memory rows and M5 and M6 grid.
+       Excerpts of the worst paths stand beside the release record.
+     - The release record.
+     - Done.
 
 Tests and runs
 ==============
