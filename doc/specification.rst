@@ -554,8 +554,11 @@ clock gates (``clk_gate`` around ``ICGx1_ASAP7_75t_R``) take scan_en as their te
 and presort stage registers and the CNU input registers are clock gated.
 
 Placement and routing read the functional constraints with scan_en left free
-(``constraints/layout.sdc``) and timed from core_clk with no external delay. Held at 0, the scan_en
-buffer tree would carry no slew, and repair would never size it for its 12,249 scan enable pins.
+(``constraints/layout.sdc``). Held at 0, the scan_en buffer tree would carry no slew, and repair would
+never size it for its 12,249 scan enable pins. Every path from scan_en gets four periods there, because
+scan_en is static and sign-off times it in neither mode. Held to one period, its paths to scan_out[7]
+and to the memory enables became the worst ends of some layouts, and repair then left the functional
+paths with less slack (see the run record Scan enable paths in the layout).
 
 Floorplan
 =========
