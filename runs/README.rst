@@ -20,11 +20,15 @@ signoff-1  ee83f82 whole sign-off     +70.6        0           +8.1    0        
 rebuild-1  e350c82 routed, s/o timing +59.0 (s/o)   0           +5.5    0         0          n/a          ``2026-12-21-scan-enable-and-ir.rst``
 route-3    3fb0279 routed, GDS        +23.7        0           +6.4    0         0          n/a          ``2026-12-21-scan-enable-and-ir.rst``
 signoff-2  3fb0279 whole, recorded    +37.8        0           +7.9    0         0          9,737        ``2026-12-21-recorded-signoff.rst``
+scan-cut-1 5a7b723 routed, s/o timing +65.5 (s/o)   0           +5.7    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
+scan-4T-1  99584b6 routed, s/o timing +67.2 (s/o)   0           +5.1    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
 registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
-signoff-2. The run trial-35 is a 35% utilization die made only to
+signoff-2. The run scan-cut-1 is the scripts of 5a7b723 with every scan_en path cut by a false path, and
+scan-4T-1 gives these paths four periods instead; their record also lists six seeds of global placement
+for each set of layout constraints. The run trial-35 is a 35% utilization die made only to
 exercise the back-end scripts; its slack comes from sign-off on shorted wiring. Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
 Cell areas exclude the 14 memories (3,853 um2 by their Liberty area, 3,932 um2 by their LEF outline).
