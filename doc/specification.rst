@@ -573,6 +573,11 @@ scan_en is static and sign-off times it in neither mode. Held to one period, its
 and to the memory enables became the worst ends of some layouts, and repair then left the functional
 paths with less slack (see the run record Scan enable paths in the layout).
 
+The same file makes every input 15 ps earlier for hold. Sign-off times the inputs behind a
+``BUFx4_ASAP7_75t_R`` driver, which is worth up to 13.4 ps of hold at an input of this block, and the
+top may drive an input with no driver cell at 0 ps of minimum delay. The block is then hold-clean at
+every input in both conditions (see the run record Hold at the inputs without a driver).
+
 Floorplan
 =========
 
