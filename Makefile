@@ -77,11 +77,12 @@ power-sources-check:
 
 # WHOLE SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
-# run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
+# run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
+# runs the placement checks and writes the placed DEF that the floorplan check reads.
 SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: place final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \

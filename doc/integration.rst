@@ -44,6 +44,21 @@ core_clk runs at 900 MHz and axi_clk at 450 MHz. The two must come from one sour
 with every rising edge of axi_clk on a rising edge of core_clk. The block has no synchronizers, and
 its crossings are timed as synchronous paths. Both clocks enter at the south centre.
 
+The block balances the two clock trees against each other. The project's clock report gives the
+mean rising-edge arrival at each clock's registers, from the clock port, on the routed and extracted
+layout of commit 3e7b847:
+
+==========  ==========  ==========  ============================
+clock       SS          FF          note
+==========  ==========  ==========  ============================
+core_clk    283.6 ps    164.3 ps    about 12,100 registers
+axi_clk     281.1 ps    163.4 ps    151 registers
+offset      -2.5 ps     -0.9 ps     axi_clk against core_clk
+==========  ==========  ==========  ============================
+
+The timing models carry these latencies. The top must deliver the two clocks to the block's ports
+with their rising edges aligned, as it would for two registers of its own.
+
 Both resets are synchronous and active low. The SoC releases each reset on its own clock. Either
 reset can be asserted alone. A core reset drops the frames in flight and keeps the registers, and an
 axi reset returns the registers to their defaults while the core finishes its frame.
@@ -65,7 +80,10 @@ core_rst_n, axi_rst_n           50% of the period (input)
 scan_in, scan_out               30% of the period
 ==============================  ====================================
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF. Setup is
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF. Hold
+at every input is also met with no driver cell and 0 ps of minimum delay, because the layout repairs
+input hold with 15 ps to spare (the fast timing model's own session reports the worst hold slack
+with no driver). Setup is
 timed at SS (0.63 V, 100 C) and hold also at FF (0.77 V, 0 C), with 5% OCV and 35 ps (setup) and
 8 ps (hold) of clock uncertainty.
 

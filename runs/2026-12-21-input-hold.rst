@@ -107,7 +107,27 @@ router violations                           0                      0
 
 Sign-off ran on the trial with ``--only timing`` (8 groups, all passed); the 3fb0279 column is the
 recorded whole run. The trial's other sign-off checks and the project's own checks were not run, and
-its scan chains were stitched anew. Until a layout with the lines is
-delivered, the views of 3fb0279 need a minimum delay of at least +2.4 ps from the mean clock arrival at
-scan_in[0] at FF (+2.8 ps with the clock ports driven), or a driver no faster than ``BUFx4_ASAP7_75t_R``
-there. Every other input holds at 0 ps with no driver.
+its scan chains were stitched anew. The views of 3fb0279 needed a minimum delay of at least +2.4 ps from the mean clock arrival at
+scan_in[0] at FF (+2.8 ps with the clock ports driven), or a driver no faster than
+``BUFx4_ASAP7_75t_R`` there.
+
+In the layout
+-------------
+
+The lines are in ``constraints/layout.sdc`` from commit 3e7b847 on, together with four periods on
+the scan_en paths. On the routed layout of 3e7b847, timed at FF with its extracted parasitics, every
+input at 0 ps minimum delay and no driver on any input, the clocks included:
+
+==========================  ==========
+input                       hold slack
+==========================  ==========
+``scan_in[0]``              +17.98 ps
+``s_axil_wdata[1]``         +23.02 ps
+``scan_in[6]``              +23.02 ps
+``s_axil_awvalid``          +23.46 ps
+==========================  ==========
+
+All 142 timed inputs hold with at least 17.98 ps to spare. The fast timing view's own session, which
+now reads the parasitics first, reports a worst hold slack of +7.9 ps over the whole block in the same
+condition, on a register-to-register path. The inputs' hold buffers are counted in the release
+record.
