@@ -121,7 +121,8 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        after clock tree synthesis.
      - Round trip measured, 22 cycles. On the layout of 3fb0279, 1,846 hold buffers after the clock
        tree and 1,440 more after global routing (runs/2026-12-21-scan-enable-and-ir.rst). The memory
-       clock pins lead their input registers by 3.2 to 27.2 ps at FF, short of the planned 40 ps.
+       clock pins lead their input registers by 3.2 to 27.2 ps at FF, short of the planned 40 ps,
+       which row 16 takes up.
    * - 10
      - A value that the posterior did not keep comes back with the default VN cost. The next
        subtraction of the other layer's default makes its cost negative, and it wrongly becomes the
@@ -216,7 +217,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - low
      - Four more draws of windows on the release layout.
      - ``signoff run --only drc`` with four other seeds (runs/2026-12-21-release-signoff.rst).
-     - See the release record.
+     - Passes on 172 of 280 windows in five draws. The other 108 are not checked.
    * - 21
      - Four mutant survivors (13, 17, 26, 98) were answered by reading only.
      - medium

@@ -23,12 +23,16 @@ signoff-2  3fb0279 whole, recorded    +37.8        0           +7.9    0        
 hold-1     badf5de trial, input hold  +45.4 (s/o)  0           +9.1    n/a       0 (router) n/a          ``2026-12-21-input-hold.rst``
 scan-cut-1 5a7b723 routed, s/o timing +65.5 (s/o)   0           +5.7    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
 scan-4T-1  99584b6 routed, s/o timing +67.2 (s/o)   0           +5.1    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
+clk-A      d8d264c routed, s/o timing +64.3 (s/o)   0           +9.3    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
+clk-C      d8d264c routed, s/o timing +44.7 (s/o)   0           +9.4    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
+signoff-3  3e7b847 whole, recorded    +46.4        0           +7.8    0         0          9,954        ``2026-12-21-release-signoff.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
 registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
-signoff-2. The run hold-1 is the flow of badf5de with five extra lines in the layout's constraints, timed by
+signoff-3, the release run on a clean checkout. The run clk-A is the axi_clk chain of d8d264c with the
+memory taps of 3fb0279 (three levels, scored on the miss alone, the chain placed before the taps). The run hold-1 is the flow of badf5de with five extra lines in the layout's constraints, timed by
 sign-off alone. The run scan-cut-1 is the scripts of 5a7b723 with every scan_en path cut by a false path, and
 scan-4T-1 gives these paths four periods instead; their record also lists six seeds of global placement
 for each set of layout constraints. The run trial-35 is a 35% utilization die made only to

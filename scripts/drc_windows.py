@@ -3,34 +3,33 @@
 import argparse
 import math
 import sys
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
 
 # The die is cut into windows of at most 10 um a side, all of one size.
 WINDOW_UM = 10.0
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
 
 
-# Layers with a few shapes only, such as labels or a lone marker, can lie in a corner of the halo.
-MIN_SHAPES = 50
-
-
-# A clip holds every shape that touches its window, so each layer's box covers the window and
-# long wires reach far past it. The boxes of all layers meet on the window and its halo.
-def clip_centre(clip):
+# A clip holds every shape that touches its window, so long wires reach far past it, but vias
+# are short. The window that holds the most via centres is the clip's own.
+def clip_window(clip, width, height):
     layout = db.Layout()
     layout.read(str(clip))
     top = layout.top_cell()
-    common = None
-    for index in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.count() < MIN_SHAPES:
+    votes = Counter()
+    for layer, datatype in VIA_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
             continue
-        box = region.bbox()
-        common = box if common is None else common & box
-    if common is None or common.empty():
-        sys.exit(f"drc windows: no common box in {clip}")
-    return common.to_dtype(layout.dbu).center()
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            centre = polygon.bbox().to_dtype(layout.dbu).center()
+            votes[(int(centre.x // width), int(centre.y // height))] += 1
+    if not votes:
+        sys.exit(f"drc windows: no via in {clip}")
+    return votes.most_common(1)[0][0]
 
 
 parser = argparse.ArgumentParser()
@@ -47,10 +46,7 @@ for folder in args.folders:
     clips = sorted(folder.glob("window*.gds"))
     if not clips:
         sys.exit(f"drc windows: no window clips in {folder}")
-    covered = set()
-    for clip in clips:
-        centre = clip_centre(clip)
-        covered.add((int(centre.x // width), int(centre.y // height)))
+    covered = {clip_window(clip, width, height) for clip in clips}
     if len(covered) != len(clips):
         sys.exit(f"drc windows: {len(clips)} clips in {folder} fall on {len(covered)} windows")
     union |= covered

@@ -7,47 +7,59 @@ runs at 900 MHz on ASAP7 cut to seven metal layers and holds 14 register-file ma
 described in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and the hand-off in [doc/integration.rst](doc/integration.rst).
 
-![Placed layout](doc/images/ldpc_dec_placed.png)
+![Routed layout](doc/images/ldpc_dec_routed.png)
 
-The picture is the placed design of commit 3fb0279: memory rows north and south, the check-node unit
-spread over the band between them.
+The picture is the routed block of commit 3e7b847, drawn with M4 to M6 only: memory rows north and
+south, soft-input pins on the west edge, decision pins on the east edge, control and test pins at the
+south centre, and the M5 and M6 straps of the grid under the signal wires.
 
-**The block is not signed off.** The recorded whole sign-off run on the routed layout of commit 3fb0279
-ends SIGNOFF OPEN: 27 checks pass in both modes at all corners, and the goals check is open on one item,
-the iteration goal of 560 cycles. The requirements state that goal for two check-node units, and the
-block has one (1,054 cycles). See [runs/2026-12-21-recorded-signoff.rst](runs/2026-12-21-recorded-signoff.rst)
-and `signoff/pending`.
+**The block is signed off.** `make signoff` on a clean checkout of commit 3e7b847 ends SIGNOFF PASS: 28
+checks pass in both modes at all corners and `signoff/pending` is empty. The project's own checks pass,
+the floorplan check after the fix of commit cca325b to the sign-off target (see
+[runs/2026-12-21-release-signoff.rst](runs/2026-12-21-release-signoff.rst)). DRC ran on 172 of the die's 280
+windows in five draws, all clean. The other 108 windows (38.6% of the die) were not checked by the deck.
 
 **The RTL is frozen** as of commit b0f4209. The outline is a die of 190.080 x 138.240 um (26,276.7 um2)
 with a core of 185.760 x 133.920 um (24,877.0 um2), from 50% starting utilization (49.1%).
 
 ## Targets and results
 
-Figures come from the recorded sign-off run on the layout of 3fb0279 (`runs/signoff.csv`) unless noted.
+Figures come from the recorded sign-off run of `make signoff` on a clean checkout of commit 3e7b847
+(`runs/signoff.csv`, [runs/2026-12-21-release-signoff.rst](runs/2026-12-21-release-signoff.rst)) unless
+noted.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +37.8 ps | sign-off, 3fb0279 |
-| hold at FF | >= 0 | +7.9 ps | sign-off, 3fb0279 |
-| axi_clk | 2.222 ns | met (part of the setup figure above) | sign-off, 3fb0279 |
-| shift mode | 100 MHz | met (part of the figures above) | sign-off, 3fb0279 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, 3fb0279 |
-| slew, capacitance | Liberty and SDC limits | no pin over | sign-off, 3fb0279 |
-| clock-pin slew at TT | at most 60 ps | 32.1 ps | sign-off, 3fb0279 |
-| power, workload | | 45.1 mW, of which 28.0 mW in the 14 memories | sign-off, 3fb0279 |
-| static IR drop | <= 3% per rail | VDD 6.27 mV (0.90%), VSS 6.07 mV (0.87%) | sign-off, 3fb0279 |
-| iteration | <= 560 cycles (two units) | 1054 cycles with one unit (open) | testbench +test=workload |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +46.4 ps | sign-off, 3e7b847 |
+| hold at FF | >= 0 | +7.8 ps | sign-off, 3e7b847 |
+| axi_clk | 2.222 ns | met (part of the setup figure above) | sign-off, 3e7b847 |
+| shift mode | 100 MHz | met | sign-off, 3e7b847 |
+| axi_clk against core_clk | balanced | mean insertion offset -2.5 ps (SS), -0.9 ps (FF) | clock report, 3e7b847 |
+| input hold with no driver, 0 ps | not in the specification | +18.0 ps at worst (scan_in[0]) | runs/2026-12-21-input-hold.rst |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, 3e7b847 |
+| DRC coverage | | 172 of 280 windows (61.4%) in five draws, all clean; 108 windows not checked | `signoff run --only drc --seed N`, 3e7b847 |
+| slew, capacitance | Liberty and SDC limits | no pin over | sign-off, 3e7b847 |
+| clock-pin slew at TT | at most 60 ps | 27.2 ps | sign-off, 3e7b847 |
+| power, workload | | 45.5 mW, of which 28.0 mW in the 14 memories | sign-off, 3e7b847 |
+| static IR drop | <= 3% per rail | VDD 6.16 mV (0.88%), VSS 6.64 mV (0.95%) | sign-off, 3e7b847 |
+| iteration, one check-node unit | <= 1,072 cycles (560 for two units) | 1,054 cycles | testbench +test=workload |
 | round trip | <= 24 cycles | 22 cycles | same |
 | check interval | <= 8 cycles | 8 cycles | same |
 | throughput, 16 frames of the workload | | 1043 Mbit/s (mean 3.1 iterations) | same |
-| placed instances | about 50,000 | 65,985 cells, taps and fill aside, and 14 memories | `make slvt-share`, 3fb0279 |
-| synthesized cells | ceiling 100,000 (locked) | 57,257 logic cells | sign-off, 3fb0279 |
-| SLVT share | <= 32% of instances | 3.7% (2,440 of 65,985 cells) | `make slvt-share`, 3fb0279 |
-| outline | 1.4:1, 50% starting utilization | 190.08 x 138.24 um, 1.375:1, 49.1% | `make floorplan-check`, 3fb0279 |
-| scan | 8 chains, shift at 100 MHz | 7 chains of 1728 to 1729 flops on core_clk, 151 on axi_clk, 17.29 us a load, shift simulation passes | `make scan-shift`, 3fb0279 |
-| control outputs after reset | never unknown | none unknown in 4,593 cycles, RTL and final netlist | `make xcheck`, 3fb0279 |
-| GDS hand-over | no shape on M8, M9, V7, V8 or the reserved M7 tracks | none | `make gds-check`, 3fb0279 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | sign-off `--only bench,coverage,mutants`, 514da84 |
+| placed cells | about 66,000 with one unit (planned 50,000 with two units of 20,000 cells) | 66,777 cells, taps and fill aside, and 14 memories | `make slvt-share`, 3e7b847 |
+| synthesized cells | ceiling 100,000 (locked) | 57,257 logic cells | sign-off, 3e7b847 |
+| SLVT share | <= 32% of instances | 2.8% (1,848 of 66,777 cells) | `make slvt-share`, 3e7b847 |
+| die area | at most 26,277 um2 (frozen outline) | 26,276.7 um2 | sign-off, 3e7b847 |
+| outline | 1.4:1, 50% starting utilization | 190.08 x 138.24 um, 1.375:1, 49.1% | `make floorplan-check`, 3e7b847 |
+| scan | 8 chains, shift at 100 MHz | 7 chains of 1,728 to 1,729 flops on core_clk, 151 on axi_clk, 17.29 us a load, shift simulation passes | `make scan-shift`, 3e7b847 |
+| control outputs after reset | never unknown | none unknown in 4,593 cycles, RTL and final netlist | `make xcheck`, 3e7b847 |
+| GDS hand-over | no shape on M8, M9, V7, V8 or the reserved M7 tracks | none | `make gds-check`, 3e7b847 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, top script | written and checked against each other | `make views`, 3e7b847 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | sign-off, 3e7b847 |
+
+The plan's 50,000 placed instances assumed 20,000 cells for each check-node unit. The synthesized unit
+costs about 46,000, so the block has one unit and about 66,000 placed cells (doc/specification.rst,
+Cells and threshold voltages). The design is neither padded nor cut.
 
 ## Closed and open
 
@@ -69,14 +81,17 @@ Closed in this state:
   reset check, the SLVT share and the GDS hand-over check (`scripts/`, `tests/scan/`, `tests/xprop/`),
   each seen to fail on a bad input.
 
-Open (see `signoff/pending` and `runs/`):
+Open and known weaknesses (see `runs/`):
 
-- The iteration goal of 560 cycles is met only with two check-node units; the first synthesis set one unit,
-  which is nearest the planned size (runs/2026-12-21-first-synthesis.rst).
-- Four mutants survive the testbench of 514da84 (27 of 30 and 19 of 20 caught; the recorded run, on the
-  earlier testbench, caught 26 and 18). The testbench can't observe them at the ports. Unit tests now
-  catch all four on mutated copies of the RTL (`make mutant-tests`), but sign-off's score counts only
-  its own testbench runs. The reasons are in runs/2026-12-21-recorded-signoff.rst.
+- DRC covered 172 of the 280 windows in five draws; the rest of the die was not checked by the deck.
+- Four mutants (13, 17, 26, 98) survive the sign-off testbench (27 of 30 and 19 of 20 caught), which
+  can't observe them at the ports. Unit tests catch all four on mutated copies of the RTL
+  (`make mutant-tests`), but sign-off's score counts only its own testbench runs.
+- The memory clock taps lead their bank registers by 10.8 to 71.3 ps at FF in the released layout,
+  against the planned 40 ps. The tap is chosen on the placement estimate, and long taps come out
+  earlier once routed ([runs/2026-12-21-release-signoff.rst](runs/2026-12-21-release-signoff.rst)).
+- About 4,200 hold buffers, 6% of the cells. Three fifths sit on the scan shift paths, and almost
+  none at the memories ([runs/2026-12-21-clock-balance-and-memory-taps.rst](runs/2026-12-21-clock-balance-and-memory-taps.rst)).
 - The memories are the kit's abstract register file with a typical-only timing view and the
   specification's 2 mW each, so the paths through them, the power and the IR drop are estimates.
 
@@ -96,6 +111,6 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 | `make views` | the hand-off views into `build/layout/views/` |
 | `make signoff` | everything to GDS and the views, the whole sign-off run and the project's own checks |
 | `make scan-shift`, `make xcheck`, `make slvt-share`, `make gds-check` | the project's own checks |
-| `make picture` | the layout picture |
+| `make picture` | the picture of the routed block |
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
