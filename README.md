@@ -109,8 +109,9 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 | `make place` | floorplan, grid, scan and placement into `build/layout/` |
 | `make cts`, `make route`, `make final`, `make eco` | clock tree, routing, final reports and GDS, an ECO round |
 | `make views` | the hand-off views into `build/layout/views/` |
-| `make signoff` | everything to GDS and the views, the whole sign-off run and the project's own checks |
+| `make signoff` | placement checks, everything to GDS and the views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` for a release run) |
 | `make scan-shift`, `make xcheck`, `make slvt-share`, `make gds-check` | the project's own checks |
 | `make picture` | the picture of the routed block |
+| `scripts/drc_windows.py` | the DRC windows that sign-off runs drew, read from their window clips |
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
