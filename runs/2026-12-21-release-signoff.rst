@@ -71,6 +71,13 @@ The floorplan check failed in that run because ``build/layout/placed.def`` was m
 (the placement was up to date, so only the checks ran) then passed with 0 misses: starting utilization
 49.1%, pins west 99, east 67, south 128, memory rows flush and upright, M7 reserve at 48 nm, 8 chains.
 
+A second ``make signoff SIGNOFF_ARGS=--record JOBS=8`` on a clean checkout of commit 8017c1b, whose
+layout scripts are those of 3e7b847, rebuilt the same layout (the final DEF is identical, byte for
+byte) and ran without a break in 52 minutes. It ended SIGNOFF PASS with the same figures (its
+``runs/signoff.csv`` is identical), and every project check passed in it: the placement checks, the
+views check, the floorplan check, the scan-shift simulation, the four-state reset check on the RTL and
+the final netlist, the SLVT share and the GDS hand-over check. ``make`` exited 0.
+
 DRC windows
 -----------
 

@@ -14,8 +14,9 @@ south, soft-input pins on the west edge, decision pins on the east edge, control
 south centre, and the M5 and M6 straps of the grid under the signal wires.
 
 **The block is signed off.** `make signoff` on a clean checkout of commit 3e7b847 ends SIGNOFF PASS: 28
-checks pass in both modes at all corners and `signoff/pending` is empty. The project's own checks pass,
-the floorplan check after the fix of commit cca325b to the sign-off target (see
+checks pass in both modes at all corners and `signoff/pending` is empty. A second clean run of
+`make signoff` on commit 8017c1b, after a fix to the sign-off target, rebuilt the identical layout and
+passed the sign-off and every project check, the floorplan check included (see
 [runs/2026-12-21-release-signoff.rst](runs/2026-12-21-release-signoff.rst)). DRC ran on 172 of the die's 280
 windows in five draws, all clean. The other 108 windows (38.6% of the die) were not checked by the deck.
 
