@@ -51,13 +51,23 @@ include tools/sim.mk
 DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
 GDS ?= build/layout/final/ldpc_dec.gds
 
-.PHONY: slvt-share gds-check
+.PHONY: slvt-share gds-check pin-map pin-map-check
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --def $(DEF)
 
 gds-check:
 	$(PYTHON) scripts/check_gds.py $(GDS)
+
+# The pin map in the integration notes is generated from the delivered abstract.
+PIN_MAP = doc/pin_map.rst
+
+pin-map: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out $(PIN_MAP)
+
+pin-map-check: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out build/pin_map.rst
+	cmp $(PIN_MAP) build/pin_map.rst
 
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
@@ -79,7 +89,7 @@ power-sources-check:
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
 # runs the placement checks and writes the placed DEF that the floorplan check reads.
-SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check
 SIGNOFF_ARGS ?=
 
 signoff: place final views
