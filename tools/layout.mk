@@ -117,9 +117,10 @@ $(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_r
 
 # The DEF is written before extraction, which drops the router's patches, and the GDS is
 # streamed from the flow's results folder because the layer file finds the LEFs from there.
+# The GDS's build dates are cleared, so that the same layout gives the same checksum.
 final gds: $(LAYOUT_FINAL)/ldpc_dec.gds
 
-$(LAYOUT_FINAL)/ldpc_dec.gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.tcl
+$(LAYOUT_FINAL)/ldpc_dec.gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.tcl scripts/gds_dates.py
 	$(LAYOUT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/ldpc_dec.def
@@ -127,6 +128,7 @@ $(LAYOUT_FINAL)/ldpc_dec.gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/ldpc_dec.v
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_FINAL)/ldpc_dec.sdc
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # ECO
 # A round on the final database, in a flow variant of its own. Sign-off's parasitics are used
@@ -138,7 +140,7 @@ ECO_FLOW     = $(LAYOUT_BACKEND) FLOW_VARIANT=eco
 
 eco: $(LAYOUT_ECO)/ldpc_dec.gds
 
-$(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl
+$(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl scripts/gds_dates.py
 	rm -f $(ECO_RESULTS)/eco.status
 	$(ECO_FLOW) ECO_SOURCE=$(LAYOUT_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
 	  ECO_REPAIR_ARGS="-few_cells" ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
@@ -150,6 +152,7 @@ $(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl
 	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_ECO)/ldpc_dec.v
 	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_ECO)/ldpc_dec.sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own. The views' SDC leaves out the
