@@ -51,7 +51,7 @@ include tools/sim.mk
 DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
 GDS ?= build/layout/final/ldpc_dec.gds
 
-.PHONY: slvt-share gds-check pin-map pin-map-check
+.PHONY: slvt-share gds-check pin-map pin-map-check clock-crossing
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --def $(DEF)
@@ -68,6 +68,14 @@ pin-map: $(VIEWS_DIR)/manifest.txt
 pin-map-check: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out build/pin_map.rst
 	cmp $(PIN_MAP) build/pin_map.rst
+
+# Worst slacks between the two clocks in the views, at both corners: the offset that the top
+# may leave between the two clock pins.
+clock-crossing: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/clock_crossing.py --netlist $(VIEWS_DIR)/ldpc_dec.v --spef $(VIEWS_DIR)/ldpc_dec.spef \
+	  --corner slow $(VIEWS_DIR)/ldpc_dec_func_slow.sdc --liberty $(call view_liberty,SS) \
+	  --corner fast $(VIEWS_DIR)/ldpc_dec_func_fast.sdc --liberty $(call view_liberty,FF) \
+	  > build/clock_crossing.txt; status=$$?; cat build/clock_crossing.txt; exit $$status
 
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
@@ -89,7 +97,7 @@ power-sources-check:
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
 # runs the placement checks and writes the placed DEF that the floorplan check reads.
-SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing
 SIGNOFF_ARGS ?=
 
 signoff: place final views
