@@ -15,6 +15,11 @@ set ldpc_dec_x_step 0.192
 set ldpc_dec_y_step 0.270
 set ldpc_dec_halo 1.08
 
+# CLOCKS
+# core_clk and axi_clk come from one source, with every rising edge of axi_clk on a rising
+# edge of core_clk. The timing models carry the block's own insertion delays; the top aligns
+# the two clock pins within the offset that the block's integration notes give.
+
 # SUPPLY
 # VDD and VSS have pins only at the north and south ends of the block's M7 straps. The top's
 # own M7 straps continue them on the same tracks, and no top shape touches a strap elsewhere.
