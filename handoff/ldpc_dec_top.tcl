@@ -1,6 +1,7 @@
 # BLOCK VIEWS
 # Sourced by the top's flow after read_lef of the technology and after define_corners, with
-# the top's corners named slow and fast. The views lie beside this script.
+# the top's corners named slow and fast, and before the top's netlist is linked. The views lie
+# beside this script.
 set ldpc_dec_views [file dirname [file normalize [info script]]]
 read_lef $ldpc_dec_views/ldpc_dec.lef
 read_liberty -corner slow $ldpc_dec_views/ldpc_dec_slow.lib
@@ -23,8 +24,11 @@ set ldpc_dec_halo 1.08
 # SUPPLY
 # VDD and VSS have pins only at the north and south ends of the block's M7 straps. The top's
 # own M7 straps continue them on the same tracks, and no top shape touches a strap elsewhere.
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+# Global connections need a linked design: call ldpc_dec_connect_supply after link_design.
+proc ldpc_dec_connect_supply {} {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+}
 
 # IR BUDGET
 # The block's static drop is judged against 3% of 0.7 V from its strap ends to its cells. The

@@ -15,6 +15,9 @@ SIGNAL_LAYERS = {"M4", "M5"}
 SUPPLY_LAYER = "M7"
 STA = "sta"
 STA_TIMEOUT_S = 900
+OPENROAD = "openroad"
+TOP_SCRIPT_VARIABLES = ("ldpc_dec_orient", "ldpc_dec_x_step", "ldpc_dec_y_step", "ldpc_dec_halo",
+                        "ldpc_dec_ir_budget_mv")
 
 SDC_COMMANDS = {
     "set", "expr", "list", "current_design", "current_instance", "set_hierarchy_separator", "set_units",
@@ -276,6 +279,69 @@ def sta_read_faults(sdc, netlist, liberty):
     return faults
 
 
+def top_script_faults(script, views, tech_lef):
+    """Source the top's set-up script from a copy of the views folder, as a top flow would, in a
+    design of one block instance. Any error, warning or missing result is a fault."""
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        copy = folder / "views"
+        copy.mkdir()
+        for path in views:
+            (copy / path.name).write_bytes(path.read_bytes())
+        (folder / "views_top.v").write_text(
+            f"module views_top (input core_clk, input axi_clk);\n"
+            f"  {TOP} u_block (.core_clk(core_clk), .axi_clk(axi_clk));\nendmodule\n")
+        lines = [
+            "define_corners slow fast",
+            f"read_lef {{{tech_lef.resolve()}}}",
+            "puts {views check: script begin}",
+            f"source {{{copy / script.name}}}",
+            f"read_verilog {{{folder / 'views_top.v'}}}",
+            "link_design views_top",
+            "ldpc_dec_connect_supply",
+            "global_connect",
+            "puts {views check: script end}",
+            *(f"if {{![info exists {name}]}} {{ puts {{views check: no {name}}} }}" for name in TOP_SCRIPT_VARIABLES),
+            f"set master [[ord::get_db] findMaster {TOP}]",
+            "puts \"views check: master [$master getName] [llength [$master getMTerms]] pins\"",
+            f"puts \"views check: timing models [llength [get_lib_cells */{TOP}]]\"",
+            "set supply 0",
+            "foreach iterm [[ord::get_db_block] getITerms] {",
+            "  if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] ne \"NULL\"} { incr supply }",
+            "}",
+            "puts \"views check: supply pins connected $supply\"",
+            "exit 0",
+        ]
+        run_script = folder / "run.tcl"
+        run_script.write_text("\n".join(lines) + "\n")
+        try:
+            run = subprocess.run([OPENROAD, "-no_init", "-no_splash", "-exit", str(run_script)], stdout=subprocess.PIPE,
+                                 stderr=subprocess.STDOUT, text=True, timeout=STA_TIMEOUT_S, cwd=folder)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return [f"{script.name}: {OPENROAD} did not run: {error}"]
+    output = run.stdout.splitlines()
+    if "views check: script end" not in output:
+        tail = [line for line in output if re.match(r"(\[?ERROR|Error)", line)][-1:] or output[-1:]
+        return [f"{script.name}: not sourced, exit {run.returncode}: {tail}"]
+    read = output[output.index("views check: script begin") + 1:output.index("views check: script end")]
+    faults = [f"{script.name}: {line}" for line in read if re.match(r"(\[(WARNING|ERROR)|Warning|Error)", line)][:5]
+    faults += [f"{script.name}: {line[len('views check: '):]}" for line in output if line.startswith("views check: no ")]
+    found = {key: line.split() for line in output if line.startswith("views check: ")
+             for key in ("master", "timing", "supply") if line.split()[2] == key}
+    if found.get("master", [None] * 5)[4] is None or found["master"][3] != TOP:
+        faults.append(f"{script.name}: the block's abstract was not read")
+    if found.get("timing", [None] * 5)[4] != "2":
+        faults.append(f"{script.name}: {found.get('timing', ['', '', '', '', 'no'])[4]} timing models read, not 2")
+    if found.get("supply", [None] * 6)[5] != "2":
+        faults.append(f"{script.name}: {found.get('supply', ['', '', '', '', '', 'no'])[5]} supply pins connected, not 2")
+    if run.returncode != 0:
+        faults.append(f"{script.name}: {OPENROAD} ended with exit {run.returncode}")
+    print(f"views check: {script.name}: sourced from a copy of the views in {OPENROAD} with a one-block top, "
+          f"{len(read)} lines of output, timing models {found.get('timing', ['?'] * 5)[4]}, "
+          f"supply pins connected {found.get('supply', ['?'] * 6)[5]}")
+    return faults
+
+
 def near_reserve(rect):
     # Distance test of a shape's x span against every reserved centre it could reach
     left, right = rect[0], rect[2]
@@ -296,6 +362,8 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="the final DEF, for the die")
     parser.add_argument("--sdc", type=Path, nargs="+", action="append", default=[],
                         help="hand-off SDC files of one corner; once for each corner")
+    parser.add_argument("--top-script", type=Path, required=True, help="the set-up script for the top")
+    parser.add_argument("--tech-lef", type=Path, required=True, help="the technology LEF that a top reads first")
     parser.add_argument("--sta-liberty", type=Path, nargs="+", action="append", default=[],
                         help="cell Liberty that the SDC files of the same place in the order are read with, in a "
                              "plain timer with the netlist")
@@ -368,6 +436,9 @@ def main():
             print(f"views check: {sdc.name}: {len(found)} faults in its commands")
             if not found:
                 faults.extend(sta_read_faults(sdc, args.netlist, liberty))
+
+    # Set-up script for the top, with the abstract and the timing models beside it
+    faults.extend(top_script_faults(args.top_script, [args.top_script, args.lef, *args.lib], args.tech_lef))
 
     for fault in faults:
         print(f"views check: FAIL: {fault}")
