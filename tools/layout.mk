@@ -195,6 +195,7 @@ $(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl flow/view
 	cp handoff/ldpc_dec_top.tcl $(VIEWS_DIR)/
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/ldpc_dec.lef \
 	  --lib $(VIEWS_DIR)/ldpc_dec_slow.lib $(VIEWS_DIR)/ldpc_dec_fast.lib \
+	  --top-script $(VIEWS_DIR)/ldpc_dec_top.tcl --tech-lef $(wildcard $(LAYOUT_DIR)/platform/lef/asap7_tech_*.lef) \
 	  --netlist $(VIEWS_DIR)/ldpc_dec.v --def $(LAYOUT_FINAL)/ldpc_dec.def \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
