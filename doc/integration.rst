@@ -12,6 +12,11 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
 ``interface.rst``.
 
+Figures in these notes come from the release 1.0 run unless a line says otherwise: ``make
+signoff`` and ``signoff run signoff/ldpc_dec.toml --release`` on one clean checkout of commit
+9ec915b, recorded in ``runs/2026-12-21-release-1.0.rst``. "Sign-off" names the ``signoff`` tool's
+run in it, and "the views" the files that ``make views`` wrote in it.
+
 Instantiation
 =============
 
@@ -32,43 +37,87 @@ port group                 pins    clock       edge        layer       use
 ``scan_in``, ``scan_out``  16      both        south       M5          8 chains, bit 7 on axi_clk
 =========================  ======  ==========  ==========  ==========  ===============================
 
-The stream pins are spread 0.48 um apart about the middle of the west and east edges. The 128 south
-pins sit 0.192 um apart in a gap of the south memory row at the centre of the edge (x = 86.988 to
-111.372 um in the layout of 3fb0279). Pin positions follow the floorplan, so the LEF abstract of the
-delivered block is the reference.
+The pin positions are listed under `Pin map`_.
 
 Clocks and resets
 =================
 
-core_clk runs at 900 MHz and axi_clk at 450 MHz. The two must come from one source, synchronous,
-with every rising edge of axi_clk on a rising edge of core_clk. The block has no synchronizers, and
-its crossings are timed as synchronous paths. Both clocks enter at the south centre.
+core_clk runs at 900 MHz (1,111 ps) and axi_clk at 450 MHz (2,222 ps). The block has no
+synchronizers: its paths between the two clocks are timed as synchronous ones. The top must
+therefore deliver both clocks from one source, with every rising edge of axi_clk on a rising edge
+of core_clk, and with the two clock pins aligned within the offset given below.
 
-The block balances the two clock trees against each other. The project's clock report gives the
-mean rising-edge arrival at each clock's registers, from the clock port, on the routed and extracted
-layout of commit 3e7b847:
+Insertion delay
+---------------
 
-==========  ==========  ==========  ============================
-clock       SS          FF          note
-==========  ==========  ==========  ============================
-core_clk    283.6 ps    164.3 ps    about 12,100 registers
-axi_clk     281.1 ps    163.4 ps    151 registers
-offset      -2.5 ps     -0.9 ps     axi_clk against core_clk
-==========  ==========  ==========  ============================
+The block balances its two clock trees against each other. Sign-off reports the mean rising-edge
+arrival at the registers that meet the ports, from the clock pin, at each corner:
 
-The timing models carry these latencies. The top must deliver the two clocks to the block's ports
-with their rising edges aligned, as it would for two registers of its own.
+==========  ==========  ==========  ==========
+clock       SS          TT          FF
+==========  ==========  ==========  ==========
+core_clk    251.1 ps    183.5 ps    146.8 ps
+axi_clk     262.3 ps    193.8 ps    153.1 ps
+offset      +11.2 ps    +10.3 ps    +6.3 ps
+==========  ==========  ==========  ==========
+
+The offset is axi_clk's arrival less core_clk's. The project's own clock report (``final clock
+insertion`` in the layout log, the mean over all registers of each clock on the router's
+extraction) gives core_clk 283.6 ps and axi_clk 281.1 ps at SS (offset -2.5 ps), and 164.3 ps and
+163.4 ps at FF (offset -0.9 ps). It is made at the two corners of the layout flow only.
+
+The timing models carry these insertion delays in their arcs, so a top timed with them sees the
+ports' true timing wherever its tree ends. For balanced interfaces, the top's tree should reach the
+two clock pins earlier than its own registers by the block's insertion delay, as for a sink with
+that latency behind it (for core_clk 251 ps at SS and 147 ps at FF). A tree that ends at the pins
+like any other sink leaves the block's registers late by that much, and the models then charge it
+to the top's paths to and from the block.
+
+Offset allowed at the clock pins
+--------------------------------
+
+A skew between the two clock pins moves every path between the two clocks. A later axi_clk pin
+takes hold margin from the core-to-axi paths; an earlier one takes hold margin from the axi-to-core
+paths. ``make clock-crossing`` reads the views' netlist, SPEF and functional SDC in OpenSTA at each
+corner:
+
+=======  =========  =========  ==========  ==========
+corner   launch     capture    setup       hold
+=======  =========  =========  ==========  ==========
+SS       core_clk   axi_clk    317.1 ps    60.6 ps
+SS       axi_clk    core_clk   704.1 ps    104.8 ps
+FF       core_clk   axi_clk    694.9 ps    13.5 ps
+FF       axi_clk    core_clk   893.1 ps    42.0 ps
+=======  =========  =========  ==========  ==========
+
+Sign-off's own worst core-to-axi hold path at FF has 7.8 ps, which is also the block's worst hold
+slack; OpenSTA reads 13.5 ps on the views. The top must therefore keep the axi_clk pin no more than
+7 ps behind the core_clk pin, and no more than 40 ps ahead of it, at FF. Hold read in flat timing
+at a top can come out a few ps worse than for the block alone, so the two pins should be aligned as
+closely as the top's tree allows; within 2 ps, about 6 ps of the 7.8 ps remain for that
+difference.
+
+Clock pins
+----------
+
+Each clock pin was closed with a ``BUFx4_ASAP7_75t_R`` driving it. Sign-off's worst clock slew at
+a register clock pin is 27.2 ps at TT, against the limit of 60 ps, with that driver. A slower edge at
+the pin adds to the first stage of the tree.
+
+Resets
+------
 
 Both resets are synchronous and active low. The SoC releases each reset on its own clock. Either
 reset can be asserted alone. A core reset drops the frames in flight and keeps the registers, and an
-axi reset returns the registers to their defaults while the core finishes its frame.
+axi reset returns the registers to their defaults while the core finishes its frame. Each reset is
+timed with an input delay of half its clock's period.
 
 Port timing
 ===========
 
 The block is timed with the following external delays, in both directions. They count from the mean
-clock arrival at the block's registers, so the top must meet them with its own clock tree and the
-block's insertion delay in view.
+clock arrival at the block's registers (``-reference_pin`` on a register clock pin at that mean), so
+the top's budget starts where the block's clock tree ends.
 
 ==============================  ====================================
 ports                           external delay, each way
@@ -80,60 +129,143 @@ core_rst_n, axi_rst_n           50% of the period (input)
 scan_in, scan_out               30% of the period
 ==============================  ====================================
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF. Hold
-at every input is also met with no driver cell and 0 ps of minimum delay, because the layout repairs
-input hold with 15 ps to spare (the fast timing model's own session reports the worst hold slack
-with no driver). Setup is
-timed at SS (0.63 V, 100 C) and hold also at FF (0.77 V, 0 C), with 5% OCV and 35 ps (setup) and
-8 ps (hold) of clock uncertainty.
+The minimum external delay is 0 ps on every port. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_R`` and every output to see 10 fF. Sign-off times setup and hold at SS (0.63 V,
+100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C); setup binds at SS and hold at FF. It applies 5%
+on-chip variation either way on cells and wires, 10% on the memories (their view is typical only),
+and 35 ps (setup) and 8 ps (hold) of clock uncertainty.
 
-Power
-=====
+Conditions that the timing models assume:
 
-The block's own grid ends on M7, in straps one track (32 nm) wide on the two free tracks of every
-three. VSS lies at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um from the block origin
-(k = 0 to 967). VDD and VSS enter only at the north and south ends of these
-straps, where the block has its supply pins. The top must feed them there and nowhere along the
-straps.
+* Input hold holds with no driver cell and 0 ps of minimum delay. The layout repairs input hold as
+  if every input arrived 15 ps early. The worst input hold slack with no driver is +17.98 ps
+  (``scan_in[0]``, measured on the layout of commit 3e7b847, which the release rebuilt byte for
+  byte; ``runs/2026-12-21-input-hold.rst``). The timing models are written without the input
+  driver, so that its delay is not counted into their arcs.
+* scan_en is held at 0 in functional mode. Neither model times a path from scan_en; see `Scan`_.
+* The two clock pins are aligned as `Offset allowed at the clock pins`_ says.
+
+Timers differ at an output with a reference pin. Sign-off takes the pin as the capturing clock, early
+for setup and late for hold, with reconvergence credit. OpenSTA 3.1.0 takes the other arrival
+without the credit, so on the views of the signed-off layout its output slacks came out up to 33 ps
+larger in both checks (commit 3fb0279).
+
+Pin map
+=======
+
+The tables below are generated from the abstract of the views (``make pin-map``), and ``make
+pin-map-check`` in the release run found them equal to the delivered abstract. Signal pins are
+24 nm wide and 192 nm deep on M4 (west and east) and M5 (south); the north edge has no signal pin.
+
+.. include:: pin_map.rst
+
+Placement in the top
+====================
+
+* Orientation R0 only. The soft input faces west, the decisions east, and the register interface,
+  clocks, resets and scan south. A mirrored or rotated block would move the reserved M7 tracks off
+  the top's track grid.
+* The block origin is the lower-left die corner, and the GDS cell origin is the same point. Place
+  the origin on a multiple of 0.192 um in x, so that the reserved tracks fall on the top's M7 tracks,
+  and on a multiple of 0.270 um (one row) in y.
+* Keep top cells 1.08 um clear of the outline (``ldpc_dec_halo`` in the set-up script).
+* The metal stack ends at M7. The block's abstract blocks M1 to M6 over the whole die, and M7 on all
+  tracks but the reserved ones, so the top crosses the block only on the M7 reserve.
+
+M7 reserve
+----------
 
 The top routes over the block on every third M7 track, at x = 0.016 + 0.192 m um from the block
-origin (m = 0, 1, 2, ...). The block leaves these tracks free, with no M7 or V6 shape within 48 nm of
-their centres. The stack ends at M7, with no M8 or M9.
+origin (m = 0 to 989 over the die, the last at 189.904 um). The block holds no M7 or V6 shape
+within 48 nm of these centres, nor of the next one, at 190.096 um, just past the east edge. The block's own supply straps lie on the other two tracks
+of each three.
 
-The IR budget of the block is 3% of 0.7 V, 21 mV per rail, from the strap ends to the cells. The
-drop of the chip grid up to the strap ends adds to it and must be budgeted at chip level.
+The abstract marks the reserve in two ways: its M7 blockage is cut into 990 strips with a gap on
+each reserved track, and the macro property ``LDPC_M7_RESERVED_TRACKS`` states the rule in words.
+``make views`` fails if any M7 shape of the abstract comes within 48 nm of a reserved centre, and
+``make gds-check`` fails if the GDS holds any shape on M8, M9, V7 or V8, or an M7 or V6 shape within
+48 nm of a reserved centre. The release run's GDS check:
+
+::
+
+   gds check: 990 reserved M7 centres at x = 0.016 + 0.192 m um, clearance 48 nm
+   layer  shapes  in reserve  nearest to a centre (nm)
+   M7      54208           0  48.00
+   V6     145200           0  48.00
+   M8          0           -  -
+   M9          0           -  -
+   V7          0           -  -
+   V8          0           -  -
+   gds check: PASS
+
+Supply
+======
+
+The block's grid ends on M7, in straps one track (32 nm) wide on the two free tracks of every
+three: VSS at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um from the block origin
+(k = 0 to 967). VDD and VSS enter only at the north and south ends of these straps, where the
+abstract has its supply pins: 968 feed points for each rail on each of the two edges (see
+`Pin map`_). The top's own M7 straps continue the block's on the same tracks from both edges, and no
+top shape touches a strap elsewhere.
+
+Sign-off's static drop analysis feeds each rail at exactly these strap ends (1,936 points a rail),
+at the workload's power:
+
+========  =========  ==========  ============  =====================
+rail      drop       of 0.7 V    block share   share left for the top
+========  =========  ==========  ============  =====================
+VDD       6.16 mV    0.88%       3% (21 mV)    2.12% (14.84 mV)
+VSS       6.64 mV    0.95%       3% (21 mV)    2.05% (14.36 mV)
+========  =========  ==========  ============  =====================
+
+The drop is measured from the strap ends to the cells. The drops of the levels add, so if the chip
+is held to 3% of the supply overall, the top's grid may drop at most 2.05% (14.36 mV, set by VSS)
+from its bumps to the block's strap ends, at the block's current. The block's power is 45.5 mW at
+TT over the workload, so each rail carries about 65 mA, spread over 968 straps of each rail.
 
 Scan
 ====
 
-The block has 8 scan chains of ``SDFH`` flops. Chains 0 to 6 shift on core_clk and chain 7 on
-axi_clk, so no chain crosses a clock. scan_en must be held at 0 in functional mode. While scan_en is
-high the memories neither read nor write, and the clock gates are open.
+The block has 8 scan chains of ``SDFH`` flops, 12,249 flops in all. Chains 0 to 6 shift on core_clk
+and chain 7 on axi_clk, so no chain crosses a clock. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
 
-======  ==========  ======================
-chain   clock       flops, 3fb0279
-======  ==========  ======================
-0 to 2  core_clk    1,728 each
-3       core_clk    1,729
-4, 5    core_clk    1,728 each
-6       core_clk    1,729
-7       axi_clk     151
-======  ==========  ======================
+======  ==========  ======  ===========
+chain   clock       flops   output
+======  ==========  ======  ===========
+0       core_clk    1,728   as sent
+1       core_clk    1,728   as sent
+2       core_clk    1,728   as sent
+3       core_clk    1,729   inverted
+4       core_clk    1,728   as sent
+5       core_clk    1,728   as sent
+6       core_clk    1,729   inverted
+7       axi_clk     151     inverted
+======  ==========  ======  ===========
 
-Shift runs both clocks at 100 MHz. The longest chain sets the load at 1,729 cycles, 17.29 us.
+The ASAP7 scan flop has only an inverted output, so every flop inverts the data that it passes on,
+and the stitching adds inverters where it needs them. The last column is the parity of the
+inversions along the chain, as the release run's scan shift check traced and measured it in a
+simulation of the final netlist. The chains are stitched anew at every placement, so the lengths and
+the parity belong to the delivered netlist and are rechecked with it.
 
-The ASAP7 scan flop has only an inverted output, so every flop inverts the data it passes on. A
-chain of odd length returns a flush pattern inverted, and one of even length returns it as sent. In
-the layout of 3fb0279 chains 3, 6 and 7 invert.
-Flush patterns must be compared with the parity of each chain's length in the delivered netlist,
-because the chains are stitched anew at every placement and their lengths can change.
+* Shift runs both clocks at 100 MHz (the shift mode's constraints). The longest chain sets a load or
+  an unload at 1,729 cycles, 17.29 us.
+* scan_en is held at 0 in functional mode, and both functional timing models assume it. While
+  scan_en is 1 the memories neither read nor write and the clock gates are open.
+* scan_en is buffered inside the block. The layout holds its delay to every scan flop and memory
+  within 4 core_clk periods (4.44 ns); this is the layout's own limit, which sign-off does not
+  check, because both modes hold scan_en constant. Change scan_en at least 4.44 ns before the next
+  clock edge that must see the new value.
 
 Hand-off views
 ==============
 
 ``make views`` builds the views from the final database into ``build/layout/views/``, with a
-``manifest.txt`` of their checksums. The views are build results and are not kept in the
-repository.
+``manifest.txt`` of their SHA-256 checksums. The views are build results and are not kept in the
+repository; the release record lists the checksums of the released set. The layout flow is
+repeatable at its fixed thread count, and the GDS's build dates are cleared, so a rebuild of the
+release commit gives the same files.
 
 ============================  ========================================================================
 file                          content
@@ -152,32 +284,48 @@ file                          content
 ``ldpc_dec_top.tcl``          set-up script for the top
 ============================  ========================================================================
 
-``make views`` fails unless the abstract, both timing models and the netlist have the same ports
-with the same directions, the abstract has the size of the die, signal pins lie on M4 and M5 and
-supply pins at the M7 strap ends, and no M7 shape of the abstract comes within 48 nm of a reserved
-track, including the top's first track past the east edge (x = 190.096 um). It also fails unless every SDC
-file holds SDC commands only, none of which reads another file, and reads in OpenSTA with the netlist
-and its corner's cell Liberty without a warning or an error.
+Each file reads with no other file than the installed kit's technology LEF, cell LEF and cell
+Liberty. ``make views`` fails unless the abstract, both timing models and the netlist have the same
+ports with the same directions, the abstract has the size of the die, signal pins lie on M4 and M5
+and supply pins at the M7 strap ends, and no M7 shape of the abstract comes within 48 nm of a
+reserved track, including the top's first track past the east edge (x = 190.096 um). It also fails
+unless every SDC file holds SDC commands only, none of which reads another file, and reads in
+OpenSTA with the netlist and its corner's cell Liberty without a warning or an error.
 
-Each timing model is written in a session with its corner alone, from the functional constraints
-without the input driver, so that the driver's delay is not counted into the model's arcs. The models
-carry the block's clock tree delays.
+Each timing model is written in a session with its corner alone, so that the fast model does not
+take the slow corner's clock-to-output delays, and from the functional constraints without the input
+driver, so that the driver's delay is not counted into the model's arcs. No typical model is
+delivered; TT figures in these notes are sign-off's.
 
-The set-up script reads the abstract and both timing models, with the top's corners named slow and
-fast, and gives the placement rules (orientation R0, origin on a multiple of 0.192 um so that the
-reserve stays on the top's M7 track grid), the supply connection and the block's IR budget.
+The set-up script is sourced after ``define_corners slow fast`` and the technology LEF, and before the
+top's netlist is linked. It reads the abstract and both timing models, and sets the placement rules
+(``ldpc_dec_orient``, ``ldpc_dec_x_step``, ``ldpc_dec_y_step``, ``ldpc_dec_halo``) and the block's IR
+budget (``ldpc_dec_ir_budget_mv``). Its procedure ``ldpc_dec_connect_supply``, called after
+``link_design``, adds the global connections of the block's VDD and VSS pins. ``make views`` sources
+the script this way in OpenROAD from a copy of the views folder, with a top of one block instance,
+and fails on any error or warning, unless both timing models are read and both supply pins are
+connected.
 
 Each SDC file reads on its own. It is written by the timer from a session on the final database
 with the parasitics of its corner, after the mode's constraints have been applied, so the port
 delays stand as numbers and the clocks are propagated. The delays count from the clock pin of one
 register whose clock arrival lies at the mean of the block's registers (``-reference_pin``). That
-register is chosen at each corner, which is why each corner has a file of its own.
+register is chosen at each corner, which is why each corner has a file of its own. The SDC files
+describe the block alone; at the top, the timing models stand in for the block.
 
-Timers differ at an output with a reference pin. Sign-off takes the pin as the capturing clock, early
-for setup and late for hold, with reconvergence credit. OpenSTA 3.1.0 takes the other arrival without
-the credit, so its output slacks in the layout of 3fb0279 came out up to 33 ps larger in both checks.
+What the views rest on
+======================
 
-The SDC files describe the block alone. At the top, the timing models stand in for the block.
-
-The kit provides no layout for ``fakeregfile_128x64``, only its LEF, Liberty and a simulation model,
-so the memory cells in the block's GDS are empty.
+* The memories are the kit's abstract register file ``fakeregfile_128x64``: a LEF, a Liberty view
+  and a simulation model, with no layout and no transistor netlist. Its Liberty is typical only, and
+  the block times it at every corner with 10% derate either way. Every path into or out of a memory
+  is therefore an estimate, and so are the timing models' arcs that pass through one.
+* Each memory's power is the specification's 2 mW, 28.0 mW of the block's 45.5 mW. The power figure
+  and the static drop rest on it, so both are estimates.
+* The GDS holds the 14 memories as empty cells. The chip's GDS must take their layout from the
+  memory supplier, and the block's DRC was run on a GDS without it.
+* DRC is sampled by window: the release run and 14 further draws on the same layout covered 241 of
+  the die's 280 windows, all clean; the other 39 were not checked (the release record lists them).
+  The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins.
+* The timing models and the SDC files are written at SS and FF only. TT figures come from sign-off.
+* The views were checked against each other and read in OpenSTA; no top has been built with them.

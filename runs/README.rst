@@ -26,12 +26,14 @@ scan-4T-1  99584b6 routed, s/o timing +67.2 (s/o)   0           +5.1    0       
 clk-A      d8d264c routed, s/o timing +64.3 (s/o)   0           +9.3    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
 clk-C      d8d264c routed, s/o timing +44.7 (s/o)   0           +9.4    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
 signoff-3  3e7b847 whole, recorded    +46.4        0           +7.8    0         0          9,954        ``2026-12-21-release-signoff.rst``
+release-1  9ec915b whole, --release   +46.4        0           +7.8    0         0          9,954        ``2026-12-21-release-1.0.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
 registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
-signoff-3, the release run on a clean checkout. The run clk-A is the axi_clk chain of d8d264c with the
+signoff-3, the release run on a clean checkout; release-1, release 1.0, rebuilt the same layout on a clean
+checkout of 9ec915b and wrote the same figures, then passed ``signoff run --release`` on that build. The run clk-A is the axi_clk chain of d8d264c with the
 memory taps of 3fb0279 (three levels, scored on the miss alone, the chain placed before the taps). The run hold-1 is the flow of badf5de with five extra lines in the layout's constraints, timed by
 sign-off alone. The run scan-cut-1 is the scripts of 5a7b723 with every scan_en path cut by a false path, and
 scan-4T-1 gives these paths four periods instead; their record also lists six seeds of global placement
