@@ -177,8 +177,8 @@ M7 reserve
 
 The top routes over the block on every third M7 track, at x = 0.016 + 0.192 m um from the block
 origin (m = 0 to 989 over the die, the last at 189.904 um). The block holds no M7 or V6 shape
-within 48 nm of these centres, nor of the next one, at 190.096 um, just past the east edge. The block's own supply straps lie on the other two tracks
-of each three.
+within 48 nm of these centres, nor of the next one, at 190.096 um, just past the east edge. The
+block's own supply straps lie on the other two tracks of each three.
 
 The abstract marks the reserve in two ways: its M7 blockage is cut into 990 strips with a gap on
 each reserved track, and the macro property ``LDPC_M7_RESERVED_TRACKS`` states the rule in words.
@@ -244,9 +244,9 @@ chain   clock       flops   output
 ======  ==========  ======  ===========
 
 The ASAP7 scan flop has only an inverted output, so every flop inverts the data that it passes on,
-and the stitching adds inverters where it needs them. The last column is the parity of the
-inversions along the chain, as the release run's scan shift check traced and measured it in a
-simulation of the final netlist. The chains are stitched anew at every placement, so the lengths and
+and a few scan paths also pass through an inverter (0 to 16 in a chain). The last column is the
+parity of all inversions along the chain, flops and inverters together, as the release run's scan
+shift check traced it in the netlist and measured it in a simulation of the final netlist. The chains are stitched anew at every placement, so the lengths and
 the parity belong to the delivered netlist and are rechecked with it.
 
 * Shift runs both clocks at 100 MHz (the shift mode's constraints). The longest chain sets a load or
