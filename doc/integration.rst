@@ -324,8 +324,8 @@ What the views rest on
   and the static drop rest on it, so both are estimates.
 * The GDS holds the 14 memories as empty cells. The chip's GDS must take their layout from the
   memory supplier, and the block's DRC was run on a GDS without it.
-* DRC is sampled by window: the release run and 14 further draws on the same layout covered 241 of
-  the die's 280 windows, all clean; the other 39 were not checked (the release record lists them).
+* DRC is sampled by window: the release run and 26 further draws on the same layout covered 260 of
+  the die's 280 windows, all clean; the other 20 were not checked (the release record lists them).
   The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins.
 * The timing models and the SDC files are written at SS and FF only. TT figures come from sign-off.
 * The views were checked against each other and read in OpenSTA; no top has been built with them.

@@ -196,8 +196,8 @@ DRC windows
 The DRC deck runs on 56 of the die's 280 windows of 9.504 x 9.874 um in each run. Besides the
 release run's own draw, ``signoff run signoff/ldpc_dec.toml --only drc --seed N -j 1`` drew other
 windows: seeds 1 to 4 on the GDS of the clean build of 3e7b847 (the same layout, with build dates),
-and seeds 5 to 14 on the GDS of a clean build of commit 5504c40, byte-identical to the
-released GDS. ``scripts/drc_windows.py`` reads each run's windows from its window clips.
+seeds 5 to 14 on the GDS of a clean build of commit 5504c40, byte-identical to the released GDS,
+and seeds 15 to 26 on the release build itself. ``scripts/drc_windows.py`` reads each run's windows from its window clips.
 
 =====================  ==============  ======  ==============  ========
 run                    GDS             result  stock markers   windows
@@ -217,13 +217,25 @@ seed 11                5504c40 build   pass            51,852  56
 seed 12                5504c40 build   pass            49,145  56
 seed 13                5504c40 build   pass            47,344  56
 seed 14                5504c40 build   pass            48,226  56
-together                                                       241 of 280 (86.1%)
+seed 15                release         pass            47,797  56
+seed 16                release         pass            48,803  56
+seed 17                release         pass            49,096  56
+seed 18                release         pass            47,519  56
+seed 19                release         pass            48,377  56
+seed 20                release         pass            50,007  56
+seed 21                release         pass            50,852  56
+seed 22                release         pass            49,875  56
+seed 23                release         pass            48,503  56
+seed 24                release         pass            50,306  56
+seed 25                release         pass            49,820  56
+seed 26                release         pass            48,312  56
+together                                                       260 of 280 (92.9%)
 =====================  ==============  ======  ==============  ========
 
-No run found a violation outside the rule classes that stock blocks break too. The 39 windows that no draw
-reached, 13.9% of the die, were not checked by the deck. As (column, row) from the south-west
-corner: 0,3 0,6 0,8 0,10 2,2 3,0 3,1 3,2 3,11 3,12 4,2 4,12 4,13 6,2 8,0 8,1 8,2 8,3 9,1 11,11 11,13
-12,11 12,12 12,13 13,0 15,0 15,9 15,10 16,1 16,11 16,12 16,13 17,1 17,3 18,4 18,11 19,0 19,11 19,13.
+No run found a violation outside the rule classes that stock blocks break too. The 20 windows in
+which the script found no draw's clip, 7.1% of the die, were not checked by the deck. As (column,
+row) from the south-west corner: 0,6 2,2 3,0 3,1 3,2 3,11 4,2 4,13 8,0 8,2 11,11 11,13 12,11 12,12
+12,13 16,11 16,12 16,13 17,1 17,3. All but 0,6 lie over memories (from their placements in the DEF).
 
 Not run, sampled or estimated
 -----------------------------

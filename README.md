@@ -23,7 +23,7 @@ the notes for the chip team are [doc/integration.rst](doc/integration.rst).
 
 Estimated or sampled, not measured in full: the memories are the kit's abstract register file with a
 typical-only timing view and the specification's 2 mW each, so paths through them, power and IR drop
-are estimates, and the GDS holds them as empty cells; DRC ran on 241 of the die's 280 windows in 15 draws (the other 39, 13.9% of the die, were not checked); the kit has no LVS
+are estimates, and the GDS holds them as empty cells; DRC ran on 260 of the die's 280 windows in 27 draws (the other 20, 7.1% of the die, were not checked); the kit has no LVS
 deck (sign-off traced metal to the cells' pins) and no antenna rules.
 
 **The RTL is frozen** as of commit b0f4209. The outline is a die of 190.080 x 138.240 um (26,276.7 um2)
@@ -44,7 +44,7 @@ Figures come from the release 1.0 run of `make signoff` on a clean checkout of c
 | axi_clk pin against core_clk pin at the top | one source, aligned edges | may lag by 7 ps and lead by 40 ps at FF | sign-off hold and `make clock-crossing`, 9ec915b |
 | input hold with no driver, 0 ps | not in the specification | +18.0 ps at worst (scan_in[0]) | runs/2026-12-21-input-hold.rst (same layout) |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, 9ec915b |
-| DRC coverage | | 241 of 280 windows (86.1%) in 15 draws, all clean; 39 windows not checked | `signoff run --only drc --seed N` |
+| DRC coverage | | 260 of 280 windows (92.9%) in 27 draws, all clean; 20 windows not checked | `signoff run --only drc --seed N` |
 | slew, capacitance | Liberty and SDC limits | no pin over | sign-off, 9ec915b |
 | clock-pin slew at TT | at most 60 ps | 27.2 ps | sign-off, 9ec915b |
 | power, workload | | 45.5 mW, of which 28.0 mW in the 14 memories | sign-off, 9ec915b |
@@ -97,7 +97,7 @@ Closed in this state:
 
 Open and known weaknesses (see `runs/`):
 
-- DRC covered 241 of the 280 windows in 15 draws on the released layout; the rest of the die was not checked by the deck.
+- DRC covered 260 of the 280 windows in 27 draws on the released layout; the rest of the die was not checked by the deck.
 - Four mutants (13, 17, 26, 98) survive the sign-off testbench (27 of 30 and 19 of 20 caught), which
   can't observe them at the ports. Unit tests catch all four on mutated copies of the RTL
   (`make mutant-tests`), but sign-off's score counts only its own testbench runs.
