@@ -39,6 +39,31 @@ mutant-tests:
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# ECO 1 SOURCES
+# The released sources stay as they are. ECO 1 changes a copy of them by the patches in eco/,
+# and its own sign-off configuration names that copy.
+ECO1_CONFIG  := signoff/ldpc_dec_eco1.toml
+ECO1_DIR     := build/eco1
+ECO1_SOURCE  := $(ECO1_DIR)/source
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco1-source eco1-bench-ci
+
+eco1-source: $(ECO1_SOURCE)/design.json
+
+$(ECO1_SOURCE)/design.json: $(ECO1_PATCHES) design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tests/cases/* constraints/*.sdc)
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)/tests
+	cp -r rtl tb constraints design.json $(ECO1_SOURCE)/
+	cp -r tests/cases $(ECO1_SOURCE)/tests/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { rm -rf $(ECO1_SOURCE); exit 1; }; \
+	done
+
+eco1-bench-ci: $(ECO1_SOURCE)/design.json
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
+
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/layout/placed.def --out build/signoff/early

@@ -256,74 +256,104 @@ Registers
 The register block has a 12-bit byte address and 32-bit data. Addresses are decoded on bits [11:2],
 and bits [1:0] are ignored.
 
+Two revisions of the register block exist. Release 1.0 is the first. Release 1.1 (ECO 1) adds the
+``failed`` interrupt and the ``FRAMES_FAILED`` counter, and changes the ID so that software can tell
+the two apart. The table gives revision 1.1, and its last column names the revision in which a
+register or field first appears.
+
 .. list-table::
    :header-rows: 1
-   :widths: 9 22 8 13 48
+   :widths: 8 19 7 12 44 10
 
    * - offset
      - name
      - access
      - reset
      - fields
+     - revision
    * - 0x000
      - ID
      - RO
-     - 0x4C440100
-     - identifier
+     - 0x4C440101
+     - identifier (0x4C440100 in release 1.0)
+     - 1.0, value 1.1
    * - 0x004
      - CTRL
      - RW
      - 0x0000010A
      - [4:0] max_iter (0 is taken as 1), [8] early_stop_en
+     - 1.0
    * - 0x008
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - [0] done, [1] dropped
+     - [0] done, [1] dropped, [2] failed
+     - 1.0, [2] 1.1
    * - 0x00C
      - IRQ_STATUS
      - W1C
      - 0x00000000
-     - [0] done (a frame's decisions are decided), [1] dropped (a frame was dropped)
+     - [0] done (a frame's decisions are decided), [1] dropped (a frame was dropped), [2] failed (a
+       frame was decided without converging)
+     - 1.0, [2] 1.1
    * - 0x010
      - FRAMES_DECODED
      - RO
      - 0x00000000
      - [31:0] frames decoded, wraps
+     - 1.0
    * - 0x014
      - FRAMES_DROPPED
      - RO
      - 0x00000000
      - [31:0] frames dropped as short or long, wraps
+     - 1.0
    * - 0x018
      - LAST_FRAME
      - RO
      - 0x00000000
      - [4:0] iterations, [8] converged, of the last decoded frame
+     - 1.0
    * - 0x01C
      - PERF_ITERATION
      - RO
      - 0x00000000
      - [11:0] core cycles of an iteration, from its first check issue to the cycle in which the next
        iteration issues its first check, or would issue it after a frame's last iteration
+     - 1.0
    * - 0x020
      - PERF_ROUND_TRIP
      - RO
      - 0x00000000
      - [7:0] core cycles from symbol bank 0's read-address edge to its write edge, for the first
        check of a frame
+     - 1.0
    * - 0x024
      - PERF_CHECK_INTERVAL
      - RO
      - 0x00000000
      - [7:0] core cycles between two consecutive check issues to unit 0 within a layer
+     - 1.0
+   * - 0x028
+     - FRAMES_FAILED
+     - RO
+     - 0x00000000
+     - [31:0] decoded frames whose status beat has converged = 0, wraps
+     - 1.1
 
 Fields not listed read 0 and ignore writes. A write to an RO register is ignored and answered with
-OKAY. The offsets 0x028 to 0xFFC are unmapped. A write there is ignored and a read returns 0, both
-with SLVERR.
+OKAY. The offsets 0x02C to 0xFFC are unmapped in release 1.1, and 0x028 to 0xFFC in release 1.0. A
+write there is ignored and a read returns 0, both with SLVERR.
+
+The failed event is the done event of a frame whose status beat has converged = 0. It comes at the
+same edge as that frame's done event, so such a frame sets both ``IRQ_STATUS.done`` and
+``IRQ_STATUS.failed`` and counts in both ``FRAMES_DECODED`` and ``FRAMES_FAILED``. A converging
+frame sets neither the failed bit nor the counter. The converged level that qualifies the event is
+not cleared by a core reset, so a done event whose pulse finishes after a core reset reports its own
+frame. The failed bit follows the rules of the other two bits.
 
 CTRL is sampled by the core at the edge at which a frame's decoding starts, and that frame keeps the
-values it sampled. The counters change with the done and dropped events. ``LAST_FRAME`` and the
+values it sampled. The counters change with the done, dropped and failed events. ``LAST_FRAME`` and the
 PERF registers are loaded with the done event, so they describe the last decoded frame, and the
 PERF figures are its last measurements. The testbench reports them as figures, and the sign-off
 goals compare them with the limits in ``specification.rst``.
@@ -353,11 +383,13 @@ software clears the status bit or the enable bit, or until an axi reset.
 
 Events from the core cross as pulses of exactly two core cycles, so each is seen by exactly one axi
 edge and counted once. An event that is raised before a core reset takes effect still finishes its
-pulse and is counted. Counted at the edge E0 that first samples core_rst_n low, this means:
+pulse and is counted, as failed too if its frame did not converge. Counted at the edge E0 that first
+samples core_rst_n low, this means:
 
 * a dropped frame whose tlast is accepted at E0 or earlier is counted as dropped,
-* a frame counts as decoded only if the core raised its done event before E0, and a frame that would
-  have been done at E0 is lost with the other frames in flight.
+* a frame counts as decoded (and as failed, if it did not converge) only if the core raised its done
+  event before E0, and a frame that would have been done at E0 is lost with the other frames in
+  flight.
 
 An event that reaches the axi side while it is in reset is not counted and sets no status bit.
 
@@ -411,43 +443,75 @@ Where requests meet
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 54 10
 
    * - case
      - outcome
+     - revision
    * - AXI4-Lite read and write to one register taken at the same edge
      - The read returns the value before the write. The write takes effect.
+     - 1.0
    * - Read of a counter or status register at the edge at which the core updates it
      - The read returns the value before the update.
+     - 1.0
    * - CTRL written while a frame decodes
      - The frame keeps the configuration it sampled. A write taken at or after the edge at which a
        frame's decoding starts applies from the next frame.
+     - 1.0
    * - IRQ_STATUS write of 1 to a bit at the edge at which the hardware sets that bit
      - The set wins and the bit stays 1. Other bits clear as written.
+     - 1.0, failed bit 1.1
    * - Done and dropped events at the same edge
      - Each sets its own bit and counts in its own counter.
+     - 1.0
+   * - Failed and dropped events at the same edge
+     - Each sets its own bit and counts in its own counter, and the failing frame also sets the done
+       bit and counts as decoded.
+     - 1.1
+   * - A failing frame and a converging frame decided back to back, in either order
+     - Each sets the done bit and counts in FRAMES_DECODED. Only the failing one sets the failed bit
+       and counts in FRAMES_FAILED.
+     - 1.1
    * - Write to an RO register or counter
      - Ignored, OKAY. A count taken at that edge is kept.
+     - 1.0
    * - A frame offered while both slots are busy
      - tready stays low until a slot frees. No beat is lost.
+     - 1.0
    * - Decision beats while m_axis_dec_tready is low
      - The beat is held with tvalid high. The decoder finishes the frame it holds and then waits,
        and the soft input waits for a free slot.
+     - 1.0
    * - tlast early or late
      - The frame is dropped and counted once. tready is low in the cycle after its tlast, and the
        next beat taken starts a new frame.
+     - 1.0
    * - Two malformed frames back to back (one-beat frames, for example)
      - Each is counted, since drops are at least two core cycles apart.
+     - 1.0
    * - core_rst_n alone, in any state
      - Frames in flight are dropped, the registers keep their values and the decision port sends an
        aborted status beat first.
+     - 1.0
    * - core_rst_n while a decision packet is open
      - The aborted status beat with tlast closes it, so no two packets join.
+     - 1.0
    * - axi_rst_n alone, in any state
      - Registers return to their defaults. The current frame finishes with its sampled
        configuration.
+     - 1.0
    * - An event raised just before a core reset takes effect
      - Its pulse finishes and it is counted.
+     - 1.0
+   * - The done event of a failing frame raised just before a core reset takes effect
+     - Its pulse finishes after the reset. The frame counts as decoded and as failed, and sets both
+       bits.
+     - 1.1
+   * - FRAMES_FAILED and IRQ_STATUS.failed across axi_rst_n in mid-traffic
+     - Both return to 0. A read in the first cycle after the reset returns 0, and failing frames
+       decided after the reset count from 0.
+     - 1.1
    * - Read and write of one memory address in one cycle
      - Cannot happen in operation, because of the port schedule. The simulation model returns the old
        word.
+     - 1.0
