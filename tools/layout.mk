@@ -46,8 +46,9 @@ LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
 LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
   flow/route_layers.tcl flow/route_report.tcl flow/final_report.tcl flow/eco.tcl
-# The views scripts read only the final database, and the views rule names them itself.
-LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl \
+# The views scripts read only the final database, and the views rule names them itself, as
+# the ECO rules name the ECO's scripts.
+LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco1.tcl \
   $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(LAYOUT_SCRIPTS)
@@ -158,7 +159,6 @@ $(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl scripts/gd
 # Each corner's timing view comes from a session of its own. The views' SDC leaves out the
 # input driver, which the timing model would otherwise count into every arc.
 VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEW_SDC  = $(VIEWS_DIR)/ldpc_dec_views.sdc
 VIEW_MODES = func shift
 VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),ldpc_dec_$(mode)_slow.sdc ldpc_dec_$(mode)_fast.sdc)
 VIEW_FILES = ldpc_dec.gds ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_fast.lib ldpc_dec.v ldpc_dec.spef \
@@ -172,42 +172,56 @@ view_liberty = $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_DIR)/platform/lib/N
 
 views: $(VIEWS_DIR)/manifest.txt
 
-$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py \
-                          scripts/check_views.py constraints/func.sdc constraints/shift.sdc handoff/ldpc_dec_top.tcl
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
+# The release views and those of an ECO share the recipe, with their folders set per target.
+$(VIEWS_DIR)/manifest.txt: VIEWS_OUT = $(VIEWS_DIR)
+$(VIEWS_DIR)/manifest.txt: VIEWS_FINAL = $(LAYOUT_FINAL)
+$(VIEWS_DIR)/manifest.txt: VIEWS_RESULTS = $(LAYOUT_RESULTS)
+$(VIEWS_DIR)/manifest.txt: VIEWS_VARIANT =
+$(VIEWS_DIR)/manifest.txt: VIEWS_CONSTRAINTS = constraints
+$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds constraints/func.sdc constraints/shift.sdc
+
+VIEWS_SCRIPTS = flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py scripts/check_views.py handoff/ldpc_dec_top.tcl
+
+$(VIEWS_DIR)/manifest.txt $(ECO1_VIEWS)/manifest.txt: $(VIEWS_SCRIPTS)
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT)
+	grep -v '^set_driving_cell' $(VIEWS_CONSTRAINTS)/func.sdc > $(VIEWS_OUT)/ldpc_dec_views.sdc
 	for corner in slow fast; do \
-	  $(LAYOUT_BACKEND) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	  $(LAYOUT_BACKEND) $(VIEWS_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_OUT)) \
+	    VIEW_SDC=$(abspath $(VIEWS_OUT))/ldpc_dec_views.sdc \
 	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
-	  test -s $(VIEWS_DIR)/ldpc_dec_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
+	  test -s $(VIEWS_OUT)/ldpc_dec_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do for corner in slow fast; do \
-	  $(LAYOUT_BACKEND) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_MODE=$$mode \
-	    MODE_SDC=$(abspath constraints/$$mode.sdc) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	  $(LAYOUT_BACKEND) $(VIEWS_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_OUT)) VIEW_MODE=$$mode \
+	    MODE_SDC=$(abspath $(VIEWS_CONSTRAINTS))/$$mode.sdc run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	    RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner; \
-	  test -s $(VIEWS_DIR)/ldpc_dec_$${mode}_$$corner.sdc || { echo "views: no $$mode SDC at $$corner"; exit 1; }; \
+	  test -s $(VIEWS_OUT)/ldpc_dec_$${mode}_$$corner.sdc || { echo "views: no $$mode SDC at $$corner"; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEWS_DIR)/ldpc_dec.lef
-	rm $(VIEWS_DIR)/ldpc_dec_full.lef $(VIEW_SDC)
-	cp $(LAYOUT_FINAL)/ldpc_dec.gds $(LAYOUT_FINAL)/ldpc_dec.v $(VIEWS_DIR)/
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/ldpc_dec.spef
-	cp handoff/ldpc_dec_top.tcl $(VIEWS_DIR)/
-	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/ldpc_dec.lef \
-	  --lib $(VIEWS_DIR)/ldpc_dec_slow.lib $(VIEWS_DIR)/ldpc_dec_fast.lib \
-	  --top-script $(VIEWS_DIR)/ldpc_dec_top.tcl --tech-lef $(wildcard $(LAYOUT_DIR)/platform/lef/asap7_tech_*.lef) \
-	  --netlist $(VIEWS_DIR)/ldpc_dec.v --def $(LAYOUT_FINAL)/ldpc_dec.def \
-	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
-	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ldpc_dec_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
-	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > manifest.txt
+	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_OUT)/ldpc_dec_full.lef $(VIEWS_OUT)/ldpc_dec.lef
+	rm $(VIEWS_OUT)/ldpc_dec_full.lef $(VIEWS_OUT)/ldpc_dec_views.sdc
+	cp $(VIEWS_FINAL)/ldpc_dec.gds $(VIEWS_FINAL)/ldpc_dec.v $(VIEWS_OUT)/
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/ldpc_dec.spef
+	cp handoff/ldpc_dec_top.tcl $(VIEWS_OUT)/
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS_OUT)/ldpc_dec.lef \
+	  --lib $(VIEWS_OUT)/ldpc_dec_slow.lib $(VIEWS_OUT)/ldpc_dec_fast.lib \
+	  --top-script $(VIEWS_OUT)/ldpc_dec_top.tcl --tech-lef $(wildcard $(LAYOUT_DIR)/platform/lef/asap7_tech_*.lef) \
+	  --netlist $(VIEWS_OUT)/ldpc_dec.v --def $(VIEWS_FINAL)/ldpc_dec.def \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/ldpc_dec_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/ldpc_dec_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
+	cd $(VIEWS_OUT) && sha256sum $(VIEW_FILES) > manifest.txt
 
 # CHECKS AND PICTURE
 LAYOUT_LEFS = $(foreach flavour,L R SL,$(LAYOUT_DIR)/platform/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(LAYOUT_DIR)/platform/lef/fakeregfile_128x64.lef
 
+# The release checks its placed DEF; an ECO checks its final one.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
+FLOORPLAN_NETLIST ?= $(LAYOUT_RESULTS)/1_2_yosys.v
+
 floorplan-check check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --config flow/config.mk \
-	  --synth-netlist $(LAYOUT_RESULTS)/1_2_yosys.v --lef $(LAYOUT_LEFS) --sources $(LAYOUT_DIR)/power_sources.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	  --synth-netlist $(FLOORPLAN_NETLIST) --lef $(LAYOUT_LEFS) --sources $(LAYOUT_DIR)/power_sources.txt
 
 picture: $(LAYOUT_FINAL)/ldpc_dec.gds
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(LAYOUT_DIR))/platform QT_QPA_PLATFORM=offscreen \

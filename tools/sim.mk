@@ -49,12 +49,13 @@ scan-shift: $(SIM_CELLS)
 # XCHECK_REPLACE names edited copies of RTL files, which stand in for the files of the same name.
 XCHECK_DIR = $(SIM_DIR)/xprop
 XCHECK_REPLACE ?=
-XCHECK_RTL = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(XCHECK_REPLACE)),$(file)))
+XCHECK_RTL_FILES ?= $(RTL_FILES)
+XCHECK_RTL = $(foreach file,$(XCHECK_RTL_FILES),$(or $(filter %/$(notdir $(file)),$(XCHECK_REPLACE)),$(file)))
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	@test -n "$(RTL_FILES)" || { echo "RTL_FILES is empty"; exit 1; }
+	@test -n "$(XCHECK_RTL_FILES)" || { echo "XCHECK_RTL_FILES is empty"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
 	timeout $(SIM_TIMEOUT) $(POPPY) sim tests/xprop/xprop_tb.sv $(XCHECK_RTL) rtl/models/fakeregfile_128x64.sv \
 	  tests/models/ICGx1_ASAP7_75t_R.sv --top xprop_tb $(POPPY_OPTIONS) > $(XCHECK_DIR)/rtl.log 2>&1; \
