@@ -47,6 +47,8 @@ ECO1_DIR     := build/eco1
 ECO1_SOURCE  := $(ECO1_DIR)/source
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_FINAL   := $(ECO1_DIR)/layout/final
+ECO1_VIEWS   := $(ECO1_DIR)/layout/views
 
 .PHONY: eco1-source eco1-bench-ci
 
@@ -62,7 +64,7 @@ $(ECO1_SOURCE)/design.json: $(ECO1_PATCHES) design.json $(wildcard rtl/*.sv rtl/
 	done
 
 eco1-bench-ci: $(ECO1_SOURCE)/design.json
-	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci-eco1-function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early:
@@ -71,6 +73,7 @@ early:
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # HAND-OVER CHECKS
 DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
@@ -87,24 +90,29 @@ gds-check:
 # The pin map in the integration notes is generated from the delivered abstract.
 PIN_MAP = doc/pin_map.rst
 
+# The hand-over checks read the release views unless CHECK_VIEWS names an ECO's.
+CHECK_VIEWS ?= $(VIEWS_DIR)
+
 pin-map: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out $(PIN_MAP)
 
-pin-map-check: $(VIEWS_DIR)/manifest.txt
-	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out build/pin_map.rst
-	cmp $(PIN_MAP) build/pin_map.rst
+pin-map-check: $(CHECK_VIEWS)/manifest.txt
+	$(PYTHON) scripts/pin_map.py $(CHECK_VIEWS)/ldpc_dec.lef --out $(dir $(CHECK_VIEWS))pin_map.rst
+	cmp $(PIN_MAP) $(dir $(CHECK_VIEWS))pin_map.rst
 
 # Worst slacks between the two clocks in the views, at both corners: the offset that the top
 # may leave between the two clock pins.
-clock-crossing: $(VIEWS_DIR)/manifest.txt
-	$(PYTHON) scripts/clock_crossing.py --netlist $(VIEWS_DIR)/ldpc_dec.v --spef $(VIEWS_DIR)/ldpc_dec.spef \
-	  --corner slow $(VIEWS_DIR)/ldpc_dec_func_slow.sdc --liberty $(call view_liberty,SS) \
-	  --corner fast $(VIEWS_DIR)/ldpc_dec_func_fast.sdc --liberty $(call view_liberty,FF) \
-	  > build/clock_crossing.txt; status=$$?; cat build/clock_crossing.txt; exit $$status
+CROSSING_REPORT ?= build/clock_crossing.txt
+
+clock-crossing: $(CHECK_VIEWS)/manifest.txt
+	$(PYTHON) scripts/clock_crossing.py --netlist $(CHECK_VIEWS)/ldpc_dec.v --spef $(CHECK_VIEWS)/ldpc_dec.spef \
+	  --corner slow $(CHECK_VIEWS)/ldpc_dec_func_slow.sdc --liberty $(call view_liberty,SS) \
+	  --corner fast $(CHECK_VIEWS)/ldpc_dec_func_fast.sdc --liberty $(call view_liberty,FF) \
+	  > $(CROSSING_REPORT); status=$$?; cat $(CROSSING_REPORT); exit $$status
 
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
-ci: test mutant-tests bench-ci place-ci equiv-placed early floorplan-check power-sources-check
+ci: test mutant-tests bench-ci eco1-bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 POWER_SOURCES_HEADER = \
@@ -121,14 +129,32 @@ power-sources-check:
 # WHOLE SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
-# runs the placement checks and writes the placed DEF that the floorplan check reads.
+# runs the placement checks and writes the placed DEF that the floorplan check reads. Release 1.0
+# is built and signed off first, then ECO 1 on its database, with the same own checks run on the
+# ECO's layout, netlist, GDS and views.
 SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing
 SIGNOFF_ARGS ?=
+ECO1_OWN = $(SIGNOFF_OWN) eco1-frozen-check
+ECO1_OWN_ARGS = DEF=$(ECO1_FINAL)/ldpc_dec.def GDS=$(ECO1_FINAL)/ldpc_dec.gds NETLIST=$(ECO1_FINAL)/ldpc_dec.v \
+  CHECK_VIEWS=$(ECO1_VIEWS) SIM_DIR=$(ECO1_DIR)/own XCHECK_RTL_FILES="$(ECO1_RTL_FILES)" \
+  FLOORPLAN_DEF=$(ECO1_FINAL)/ldpc_dec.def FLOORPLAN_NETLIST=$(ECO1_NETLIST) CROSSING_REPORT=$(ECO1_DIR)/clock_crossing.txt
 
-signoff: place final views
+signoff: place final views eco1 eco1-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \
+	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-checks PYTHON=$(PYTHON) || status=1; \
+	exit $$status
+
+.PHONY: eco1-checks
+
+eco1-checks: eco1-views
+	status=0; \
+	for check in $(ECO1_OWN); do \
+	  echo "ECO 1: $$check"; \
+	  $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) $(ECO1_OWN_ARGS) || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -1,4 +1,4 @@
-include = ["signoff/ldpc_dec.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ldpc_dec.limits.toml", "signoff/power_sources.toml", "signoff/ldpc_dec_eco1_frozen.toml"]
 design = "build/eco1/source/design.json"
 
 # The two clocks share their rising edges, axi_clk at half the rate of core_clk.
@@ -62,3 +62,20 @@ lef = ["build/layout/platform/lef/asap7_tech_1x_201209.lef",
        "build/layout/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "build/layout/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "build/layout/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+
+# ECO TARGETS
+# The estimates come from the patch before the layout round (runs/2026-12-22-eco1.rst): 394 new
+# cells and 118 removed, and about two hold buffers for each of the 36 core-to-axi endpoints
+# under the widened hold margin. The bounds are twice the estimates.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 932
+
+[[goal]]
+figure = "cells_removed"
+max = 236
