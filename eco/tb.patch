@@ -92,7 +92,7 @@
      expect_perf("after the noisy frames");
  
      // Frames far below the working point, in which write-backs of every lane keep four extrinsic entries
-@@ -926,7 +951,196 @@
+@@ -926,7 +951,198 @@
      status = packet_status(first_packet + frames - 1);
      expect_register(REG_LAST_FRAME, {23'h0, status[8], 3'h0, status[4:0]}, "after the extrinsic frames");
      expect_register(REG_FRAMES_DECODED, count + frames, "after the extrinsic frames");
@@ -226,6 +226,7 @@
 +    logic [31:0] failed_before;
 +    logic [31:0] dropped_before;
 +    string enabled;
++    string when;
 +
 +    find_case("noisy", noisy_first, noisy_frames, noisy_packet, noisy_count);
 +    write_register(REG_CTRL, CTRL_THREE);
@@ -252,6 +253,7 @@
 +
 +    for (int trial = 0; trial < 2; trial++) begin
 +      enabled = trial == 0 ? "done" : "dropped";
++      when = {"failed and dropped events at one edge, ", enabled, " enabled"};
 +      write_register(REG_IRQ_STATUS, IRQ_MASK);
 +      write_register(REG_IRQ_ENABLE, trial == 0 ? 32'h1 : 32'h2);
 +      read_register(REG_FRAMES_DECODED, decoded_before);
@@ -276,12 +278,12 @@
 +        report_error($sformatf("%0s event at core edge %0d, the failing frame's done edge is %0d", enabled,
 +                               irq_rise_cycle, done_edge));
 +      wait_drained("the failing frame beside a dropped one");
-+      expect_register(REG_IRQ_STATUS, IRQ_MASK, {"failed and dropped events at one edge, ", enabled, " enabled"});
-+      expect_register(REG_FRAMES_DECODED, decoded_before + 1, {"failed and dropped events at one edge, ", enabled, " enabled"});
-+      expect_register(REG_FRAMES_FAILED, failed_before + 1, {"failed and dropped events at one edge, ", enabled, " enabled"});
-+      expect_register(REG_FRAMES_DROPPED, dropped_before + 1, {"failed and dropped events at one edge, ", enabled, " enabled"});
++      expect_register(REG_IRQ_STATUS, IRQ_MASK, when);
++      expect_register(REG_FRAMES_DECODED, decoded_before + 1, when);
++      expect_register(REG_FRAMES_FAILED, failed_before + 1, when);
++      expect_register(REG_FRAMES_DROPPED, dropped_before + 1, when);
 +      if (irq !== 1'b1)
-+        report_error({"irq low after failed and dropped events at one edge, ", enabled, " enabled"});
++        report_error({"irq low after ", when});
 +    end
 +    write_register(REG_IRQ_STATUS, IRQ_MASK);
 +    write_register(REG_IRQ_ENABLE, 32'h0);
@@ -289,7 +291,7 @@
    endtask
  
    // WORKLOAD
-@@ -973,6 +1187,7 @@
+@@ -973,6 +1189,7 @@
      read_register(REG_PERF_ROUND_TRIP, perf_round_trip);
      read_register(REG_PERF_CHECK_INTERVAL, perf_check_interval);
      expect_register(REG_FRAMES_DECODED, frames, "after the workload");
@@ -297,7 +299,7 @@
      if (perf_iteration != ITERATION_CYCLES || perf_round_trip != ROUND_TRIP_CYCLES
          || perf_check_interval != CHECK_INTERVAL_CYCLES)
        report_error($sformatf("PERF registers read iteration %0d round trip %0d check interval %0d, expected %0d, %0d and %0d",
-@@ -1113,6 +1328,13 @@
+@@ -1113,6 +1330,13 @@
      int first_counted;
      int packets_before;
      logic [31:0] status;
@@ -311,7 +313,7 @@
  
      find_case("workload", first_frame, frames, first_packet, count);
      write_register(REG_IRQ_ENABLE, 32'h3);
-@@ -1154,6 +1376,7 @@
+@@ -1154,6 +1378,7 @@
      expect_register(REG_FRAMES_DROPPED, cut, "after the rest of the interrupted frame");
      expect_register(REG_FRAMES_DECODED, decoded, "after the frames that follow the core reset");
      expect_register(REG_IRQ_STATUS, 32'h3, "after the frames that follow the core reset");
@@ -319,7 +321,7 @@
  
      // second reset: a decision packet half out
      for (int f = 4; f < 7; f++)
-@@ -1211,16 +1434,17 @@
+@@ -1211,16 +1436,17 @@
        if (packet_status(first_packet + p) % 32 < packet_status(first_packet + quick) % 32)
          quick = p;
      write_register(REG_IRQ_ENABLE, 32'h1);
@@ -339,7 +341,7 @@
        packets_before = packets;
        send_aligned(first_frame + quick, first_packet + quick, 0, sequence_number);
        reset_edge = sequence_first_cycle[sequence_number] + rise_offset - lead;
-@@ -1234,6 +1458,9 @@
+@@ -1234,6 +1460,9 @@
        read_register(REG_IRQ_STATUS, status);
        expect_register(REG_FRAMES_DECODED, decoded + status[0],
                        $sformatf("one-cycle core reset %0d edges ahead of the done event", lead));
@@ -349,7 +351,7 @@
        if (verbose)
          $display("INFO one-cycle core reset at edge %0d, %0d ahead of the done event: counted %0d", reset_edge, lead,
                   status[0]);
-@@ -1247,6 +1474,74 @@
+@@ -1247,6 +1476,74 @@
      if (first_counted == 0 || first_counted == 8)
        report_error($sformatf("one-cycle core resets 8 to 1 edges ahead of the done event: the first counted frame at %0d",
                               first_counted));
@@ -424,7 +426,7 @@
    endtask
  
    // AXI RESET
-@@ -1266,6 +1561,8 @@
+@@ -1266,6 +1563,8 @@
      logic [1:0] read_response;
      logic [63:0] status;
      int unsigned release_edge;
@@ -433,7 +435,7 @@
  
      find_case("noisy", noisy_first, noisy_frames, noisy_packet, noisy_count);
      find_case("workload", work_first, work_frames, work_packet, work_count);
-@@ -1321,6 +1618,7 @@
+@@ -1321,6 +1620,7 @@
      expect_register(REG_IRQ_STATUS, 32'h0, "after the axi reset");
      expect_register(REG_FRAMES_DECODED, 32'h0, "after the axi reset");
      expect_register(REG_FRAMES_DROPPED, 32'h0, "after the axi reset");
@@ -441,7 +443,7 @@
      expect_register(REG_LAST_FRAME, 32'h0, "after the axi reset");
      expect_register(REG_IRQ_ENABLE, 32'h1, "after the axi reset");
      expect_register(REG_ID, ID_VALUE, "after the axi reset");
-@@ -1331,9 +1629,59 @@
+@@ -1331,9 +1631,59 @@
      wait_drained("decisions after the axi reset");
      wait_irq(1'b1, 200, "done after the axi reset");
      expect_register(REG_FRAMES_DECODED, 32'h2, "after the frames that follow the axi reset");
@@ -502,7 +504,7 @@
    endtask
  
    // BACKPRESSURE
-@@ -1508,6 +1856,11 @@
+@@ -1508,6 +1858,11 @@
      logic [1:0] write_response;
      logic [63:0] status;
      logic [11:0] unmapped [0:7];
@@ -514,7 +516,7 @@
  
      find_case("workload", first_frame, frames, first_packet, count);
  
-@@ -1522,6 +1875,7 @@
+@@ -1522,6 +1877,7 @@
      expect_register(REG_PERF_ITERATION, 32'h0, "reset value");
      expect_register(REG_PERF_ROUND_TRIP, 32'h0, "reset value");
      expect_register(REG_PERF_CHECK_INTERVAL, 32'h0, "reset value");
@@ -522,7 +524,7 @@
      if (irq !== 1'b0)
        report_error("irq high after reset");
  
-@@ -1534,9 +1888,10 @@
+@@ -1534,9 +1890,10 @@
      access_check(REG_CTRL, 32'h0, 4'h2, RESP_OKAY, 32'h0000_001F, "CTRL byte 1 cleared");
      access_check(REG_CTRL, 32'h0000_0055, 4'hF, RESP_OKAY, 32'h0000_0015, "CTRL pattern");
      access_check(REG_CTRL, CTRL_DEFAULT, 4'hF, RESP_OKAY, CTRL_DEFAULT, "CTRL restored");
@@ -536,7 +538,7 @@
      access_check(REG_IRQ_ENABLE, 32'h2, 4'h1, RESP_OKAY, 32'h2, "IRQ_ENABLE byte 0");
      access_check(REG_IRQ_ENABLE, 32'h0, 4'hF, RESP_OKAY, 32'h0, "IRQ_ENABLE cleared");
      access_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "IRQ_STATUS with nothing set");
-@@ -1547,10 +1902,11 @@
+@@ -1547,10 +1904,11 @@
      access_check(REG_PERF_ITERATION, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ITERATION is read-only");
      access_check(REG_PERF_ROUND_TRIP, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ROUND_TRIP is read-only");
      access_check(REG_PERF_CHECK_INTERVAL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL is read-only");
@@ -551,7 +553,7 @@
      unmapped[2] = 12'h404;
      unmapped[3] = 12'h80C;
      unmapped[4] = 12'hFFC;
-@@ -1571,7 +1927,8 @@
+@@ -1571,7 +1929,8 @@
      write_register(REG_IRQ_ENABLE, 32'h0);
      post_read(REG_ID | 12'h3, 1'b1, 1'b1, RESP_OKAY, ID_VALUE, "ID read at byte 3");
      post_read(REG_PERF_CHECK_INTERVAL | 12'h3, 1'b1, 1'b1, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL read at byte 3");
@@ -561,7 +563,7 @@
      write_register(REG_CTRL, CTRL_DEFAULT);
  
      // held responses
-@@ -1597,10 +1954,10 @@
+@@ -1597,10 +1956,10 @@
      expect_register(REG_IRQ_ENABLE, 32'h3, "after the write beside a read");
      collide(REG_IRQ_ENABLE, 32'h0, 4'h1, RESP_OKAY, 32'h3, "IRQ_ENABLE collision");
      expect_register(REG_IRQ_ENABLE, 32'h0, "after the write beside a read");
@@ -574,7 +576,7 @@
      collide(12'hFFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped collision");
      expect_register(REG_CTRL, CTRL_DEFAULT, "after the unmapped collisions");
      if (irq !== 1'b0)
-@@ -1674,10 +2031,10 @@
+@@ -1674,10 +2033,10 @@
      axi_points(4);
      expect_register(REG_IRQ_STATUS, 32'h3, "done and dropped");
      expect_register(REG_FRAMES_DROPPED, 32'h1, "after the short frame");
@@ -587,7 +589,7 @@
          report_error($sformatf("irq %b with IRQ_STATUS 3 and IRQ_ENABLE %0d", irq, enable));
      end
      post_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, 1'b1, RESP_OKAY, "IRQ_STATUS upper bytes");
-@@ -1741,6 +2098,79 @@
+@@ -1741,6 +2100,79 @@
      collide(REG_CTRL, 32'h0000_0005, 4'h1, RESP_OKAY, CTRL_DEFAULT, "CTRL collision, byte 0");
      expect_register(REG_CTRL, 32'h0000_0105, "after the byte 0 write beside a read");
      write_register(REG_CTRL, CTRL_DEFAULT);
@@ -667,7 +669,7 @@
    endtask
  
    // MAIN
-@@ -1757,7 +2187,9 @@
+@@ -1757,7 +2189,9 @@
      decision_ready_percent = 100;
      case (test_name)
        "reset_axi": needed = '{"noisy", "workload"};
