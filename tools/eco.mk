@@ -19,9 +19,12 @@ ECO1_HOLD_UNCERTAINTY = 8
 
 eco1-synth: $(ECO1_NETLIST)
 
+# The synthesis rule itself makes the netlist in the make call below, which names this folder.
+ifneq ($(SYNTH_DIR),$(ECO1_SYNTH_DIR))
 $(ECO1_NETLIST): $(ECO1_SOURCE)/design.json tools/synth.tcl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
 	  SYNTH_SDC=$(ECO1_SOURCE)/constraints/func.sdc
+endif
 
 eco1-patch: $(ECO1_PATCH)
 
