@@ -7,7 +7,10 @@ concrete cases through it and recomputed its budgets. Rows 1 to 9 come from that
 13 come from a second review of the algorithm, the streams and the resets, made after the plan was
 fixed. Row 14 concerns the code table, which was replaced after the plan. Rows 15 to 24 come from a
 review of the landed layout, scripts, tests and documents of commit 5a7b723. Every finding held, and
-the specification carries the fixes.
+the specification carries the fixes. Rows 25 to 28 come from a review of commit 0690049, release
+1.0. Rows 29 to 34 are the hazards of ECO 1, which adds the failed-frame interrupt and counter
+(doc/interface.rst, revision 1.1), each with the test or run that covers it. The tests of rows 29 to
+33 are runs of the ECO's patched testbench (``eco/tb.patch``) on the patched RTL.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -246,6 +249,83 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        Excerpts of the worst paths stand beside the release record.
      - The release record.
      - Done.
+   * - 25
+     - The axi_clk pin may lag the core_clk pin by only 7 ps at FF in release 1.0. Its worst hold
+       path (+7.8 ps) runs from core_clk to axi_clk, and a top cannot promise that alignment.
+     - high
+     - ECO 1 adds hold delay at the 36 core-to-axi endpoints under 32 ps at FF, with the clock trees
+       unchanged. A shift of the axi_clk root chain was rejected, because it moves every AXI port's
+       timing and cannot give 25 ps both ways (axi-to-core hold is only 45.8 ps at FF).
+     - Sign-off timing of ECO 1 and ``make clock-crossing`` on its views,
+       runs/2026-12-22-eco1.rst.
+     - See the release 1.1 record.
+   * - 26
+     - The runs table gave one Area column with figures of three kinds (synthesis 12,152, placement
+       13,248, sign-off 9,954 um2) and no definition.
+     - low
+     - The column is split by stage, and each figure is defined under the table.
+     - runs/README.rst
+     - Done.
+   * - 27
+     - The README's target table said "DRC and LVS pass", while the kit has no LVS deck and sign-off
+       traces metal to the cells' pins.
+     - low
+     - The row names the checks that ran: the router's own DRC count, sign-off's DRC deck on sampled
+       windows and its connectivity trace.
+     - README.md
+     - Done.
+   * - 28
+     - About 4,200 hold buffers, three fifths on scan shift paths, and memory clock taps that lead by
+       10.8 to 71.3 ps, are left from release 1.0.
+     - medium
+     - Left for a later recovery job. ECO 1 changes none of them, and adds only the hold cells of
+       row 25.
+     - Frozen figures of ECO 1 (no cell moved, none resized).
+     - Open.
+   * - 29
+     - A failing frame is also a decoded one. A converging and a failing frame decided back to back
+       could pass the wrong converged level to the event of the other.
+     - medium
+     - The failed event is the done event qualified by the converged level that the scheduler loads
+       with the frame's decision, which holds until the next decision.
+     - +test=nonconverge (failing, converging and failing frames back to back)
+     - Passes.
+   * - 30
+     - A failed and a dropped event at the same edge.
+     - medium
+     - Each sets its own status bit and counts in its own counter.
+     - +test=nonconverge (a one-beat frame's drop timed onto a failing frame's done edge, once with
+       each enable)
+     - Passes.
+   * - 31
+     - A W1C of ``failed`` at the edge at which the hardware sets it.
+     - medium
+     - The set wins, as for the other two bits.
+     - +test=regs
+     - Passes.
+   * - 32
+     - FRAMES_FAILED across axi_rst_n while frames decode, and a read in the first cycle after it.
+     - medium
+     - The counter and the bit are reset with the other registers, and the read returns 0.
+     - +test=reset_axi
+     - Passes.
+   * - 33
+     - The done event of a failing frame raised just before a core reset. A converged level cleared by
+       the reset would count the frame wrongly.
+     - high
+     - The converged level has no reset, so the pulse that finishes after the reset still reports its
+       own frame.
+     - +test=reset_core (one-cycle core resets swept across a failing frame's done event)
+     - Passes.
+   * - 34
+     - The failed counter adds a path from the core's converged level to 34 new axi_clk registers,
+       and the new flops enter the axi_clk tree and scan chain of a frozen layout.
+     - medium
+     - The path is timed as a synchronous crossing, repaired with the other core-to-axi paths, and
+       the new flops join the chain beside the registers whose clock net they share.
+     - Sign-off of ECO 1 (timing, crossings, equivalence, frozen) and ``make eco1-checks`` (scan
+       shift through every chain), runs/2026-12-22-eco1.rst.
+     - See the release 1.1 record.
 
 Tests and runs
 ==============

@@ -8,25 +8,25 @@ clocks, so they are estimates until the routed, extracted run.
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 Run        Commit  Stage reached      WNS (ps)     TNS (ps)    Hold    Overflow  DRC        Area (um2)   Record
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
-synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789       ``2026-12-21-first-synthesis.rst``
-synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152       ``2026-12-21-first-synthesis.rst``
-place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248       ``2026-12-21-first-placement.rst``
+synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789 (syn) ``2026-12-21-first-synthesis.rst``
+synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152 (syn) ``2026-12-21-first-synthesis.rst``
+place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248 (pl)  ``2026-12-21-first-placement.rst``
 cts-1      a82c618 clock tree, repair +29.3        0           +10.2   n/a       n/a        n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 route-1    a82c618 global route fails n/a          n/a         n/a     393,048   not run    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 trial-35   a82c618 capped detailed    +9.2 (s/o)   n/a         -6.6    215,692   347,181    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 exp-8      d03764e no region, pins    n/a          n/a         n/a     40        0          n/a          ``2026-12-21-routability-and-first-route.rst``
 route-2    ee83f82 routed, GDS        +48.0        0           +9.4    0         0          n/a          ``2026-12-21-routability-and-first-route.rst``
-signoff-1  ee83f82 whole sign-off     +70.6        0           +8.1    0         0          9,862        ``2026-12-21-first-signoff.rst``
+signoff-1  ee83f82 whole sign-off     +70.6        0           +8.1    0         0          9,862 (s/o)  ``2026-12-21-first-signoff.rst``
 rebuild-1  e350c82 routed, s/o timing +59.0 (s/o)   0           +5.5    0         0          n/a          ``2026-12-21-scan-enable-and-ir.rst``
 route-3    3fb0279 routed, GDS        +23.7        0           +6.4    0         0          n/a          ``2026-12-21-scan-enable-and-ir.rst``
-signoff-2  3fb0279 whole, recorded    +37.8        0           +7.9    0         0          9,737        ``2026-12-21-recorded-signoff.rst``
+signoff-2  3fb0279 whole, recorded    +37.8        0           +7.9    0         0          9,737 (s/o)  ``2026-12-21-recorded-signoff.rst``
 hold-1     badf5de trial, input hold  +45.4 (s/o)  0           +9.1    n/a       0 (router) n/a          ``2026-12-21-input-hold.rst``
 scan-cut-1 5a7b723 routed, s/o timing +65.5 (s/o)   0           +5.7    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
 scan-4T-1  99584b6 routed, s/o timing +67.2 (s/o)   0           +5.1    0         0          n/a          ``2026-12-21-scan-enable-paths.rst``
 clk-A      d8d264c routed, s/o timing +64.3 (s/o)   0           +9.3    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
 clk-C      d8d264c routed, s/o timing +44.7 (s/o)   0           +9.4    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
-signoff-3  3e7b847 whole, recorded    +46.4        0           +7.8    0         0          9,954        ``2026-12-21-release-signoff.rst``
-release-1  9ec915b whole, --release   +46.4        0           +7.8    0         0          9,954        ``2026-12-21-release-1.0.rst``
+signoff-3  3e7b847 whole, recorded    +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-21-release-signoff.rst``
+release-1  9ec915b whole, --release   +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-21-release-1.0.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
@@ -39,4 +39,8 @@ sign-off alone. The run scan-cut-1 is the scripts of 5a7b723 with every scan_en 
 scan-4T-1 gives these paths four periods instead; their record also lists six seeds of global placement
 for each set of layout constraints. The run trial-35 is a 35% utilization die made only to
 exercise the back-end scripts; its slack comes from sign-off on shorted wiring. Synthesis slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
-Cell areas exclude the 14 memories (3,853 um2 by their Liberty area, 3,932 um2 by their LEF outline).
+The Area column gives one of three figures, marked by stage. "syn" is the synthesis tool's cell area by
+the Liberty areas, with the 14 memories (3,853 um2). "pl" is the layout flow's design area after detailed
+placement, by the LEF outlines of the standard cells, the tap cells and the 14 memories (3,932 um2).
+"s/o" is sign-off's cell_area_um2, the LEF outlines of the standard cells alone, without memories, taps,
+fill and decap cells. The three are not comparable with each other.
