@@ -12,10 +12,15 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
 ``interface.rst``.
 
-Figures in these notes come from the release 1.0 run unless a line says otherwise: ``make
-signoff`` and ``signoff run signoff/ldpc_dec.toml --release`` on one clean checkout of commit
-9ec915b, recorded in ``runs/2026-12-21-release-1.0.rst``. "Sign-off" names the ``signoff`` tool's
-run in it, and "the views" the files that ``make views`` wrote in it.
+The current release is 1.1. It is ECO 1 on the routed database of release 1.0, which adds the
+failed-frame interrupt and counter (``interface.rst``, revision 1.1) and widens the offset allowed
+between the two clock pins. Its ports, pins, outline, M7 reserve and abstract are those of release
+1.0, so a top floorplanned and routed for 1.0 takes 1.1 without change. Figures in these notes come
+from the release 1.0 run unless a line names 1.1: ``make signoff`` and ``signoff run
+signoff/ldpc_dec.toml --release`` on one clean checkout of commit 9ec915b, recorded in
+``runs/2026-12-21-release-1.0.rst``. The figures of 1.1 come from ``runs/2026-12-22-eco1.rst`` until
+the release 1.1 record replaces them. "Sign-off" names the ``signoff`` tool's run, and "the views"
+the files that ``make views`` (1.0) or ``make eco1-views`` (1.1) wrote in it.
 
 Instantiation
 =============
@@ -53,18 +58,22 @@ Insertion delay
 The block balances its two clock trees against each other. Sign-off reports the mean rising-edge
 arrival at the registers that meet the ports, from the clock pin, at each corner:
 
-==========  ==========  ==========  ==========
-clock       SS          TT          FF
-==========  ==========  ==========  ==========
-core_clk    251.1 ps    183.5 ps    146.8 ps
-axi_clk     262.3 ps    193.8 ps    153.1 ps
-offset      +11.2 ps    +10.3 ps    +6.3 ps
-==========  ==========  ==========  ==========
+===============  ==========  ==========  ==========
+clock            SS          TT          FF
+===============  ==========  ==========  ==========
+core_clk, 1.1    251.0 ps    183.4 ps    146.8 ps
+axi_clk, 1.1     264.6 ps    195.5 ps    154.5 ps
+offset, 1.1      +13.7 ps    +12.1 ps    +7.7 ps
+core_clk, 1.0    251.1 ps    183.5 ps    146.8 ps
+axi_clk, 1.0     262.3 ps    193.8 ps    153.1 ps
+offset, 1.0      +11.2 ps    +10.3 ps    +6.3 ps
+===============  ==========  ==========  ==========
 
-The offset is axi_clk's arrival less core_clk's. The project's own clock report (``final clock
+The offset is axi_clk's arrival less core_clk's. The 34 flops that ECO 1 adds sit on axi_clk leaf
+nets, which makes axi_clk 1.4 to 2.3 ps later than in 1.0. The project's own clock report (``final clock
 insertion`` in the layout log, the mean over all registers of each clock on the router's
 extraction) gives core_clk 283.6 ps and axi_clk 281.1 ps at SS (offset -2.5 ps), and 164.3 ps and
-163.4 ps at FF (offset -0.9 ps). It is made at the two corners of the layout flow only.
+163.4 ps at FF (offset -0.9 ps). It is made at the two corners of the layout flow only, for release 1.0.
 
 The timing models carry these insertion delays in their arcs, so a top timed with them sees the
 ports' true timing wherever its tree ends. For balanced interfaces, the top's tree should reach the
@@ -79,23 +88,33 @@ Offset allowed at the clock pins
 A skew between the two clock pins moves every path between the two clocks. A later axi_clk pin
 takes hold margin from the core-to-axi paths; an earlier one takes hold margin from the axi-to-core
 paths. ``make clock-crossing`` reads the views' netlist, SPEF and functional SDC in OpenSTA at each
-corner:
+corner. For release 1.1:
 
 =======  =========  =========  ==========  ==========
 corner   launch     capture    setup       hold
 =======  =========  =========  ==========  ==========
-SS       core_clk   axi_clk    317.1 ps    60.6 ps
-SS       axi_clk    core_clk   704.1 ps    104.8 ps
-FF       core_clk   axi_clk    694.9 ps    13.5 ps
-FF       axi_clk    core_clk   893.1 ps    42.0 ps
+SS       core_clk   axi_clk    249.0 ps    98.6 ps
+SS       axi_clk    core_clk   693.7 ps    119.5 ps
+FF       core_clk   axi_clk    686.1 ps    48.9 ps
+FF       axi_clk    core_clk   887.5 ps    53.0 ps
 =======  =========  =========  ==========  ==========
 
-Sign-off's own worst core-to-axi hold path at FF has 7.8 ps, which is also the block's worst hold
-slack; OpenSTA reads 13.5 ps on the views. The top must therefore keep the axi_clk pin no more than
-7 ps behind the core_clk pin, and no more than 40 ps ahead of it, at FF. Hold read in flat timing
-at a top can come out a few ps worse than for the block alone, so the two pins should be aligned as
-closely as the top's tree allows; within 2 ps, about 6 ps of the 7.8 ps remain for that
-difference.
+Sign-off's own worst hold slacks between the clocks in 1.1 are +42.7 ps (core to axi) and
++55.9 ps (axi to core) at FF, and +84.8 ps and +123.8 ps at SS. The tighter of the two readings
+bounds the offset:
+
+=======  ==========================  ===========================
+corner   axi_clk pin may lag by      axi_clk pin may lead by
+=======  ==========================  ===========================
+FF       42 ps (sign-off hold)       53 ps (views hold)
+SS       84 ps (sign-off hold)       119 ps (views hold)
+=======  ==========================  ===========================
+
+The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, which leaves at least
+17 ps at FF for the difference between the block alone and flat timing at the top. Release 1.0
+allowed only 7 ps of lag and 40 ps of lead at FF, set by its worst hold path (+7.8 ps, core_clk to
+axi_clk). ECO 1 added hold delay at the 36 core-to-axi endpoints that had less than 32 ps at FF
+and left the clock trees as they were (``runs/2026-12-22-eco1.rst``).
 
 Clock pins
 ----------
@@ -226,7 +245,8 @@ TT over the workload, so each rail carries about 65 mA, spread over 968 straps o
 Scan
 ====
 
-The block has 8 scan chains of ``SDFH`` flops, 12,249 flops in all. Chains 0 to 6 shift on core_clk
+The block has 8 scan chains of ``SDFH`` flops, 12,283 flops in all in release 1.1 (12,249 in 1.0,
+and chain 7 one of 151). Chains 0 to 6 shift on core_clk
 and chain 7 on axi_clk, so no chain crosses a clock. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
@@ -240,7 +260,7 @@ chain   clock       flops   output
 4       core_clk    1,728   as sent
 5       core_clk    1,728   as sent
 6       core_clk    1,729   inverted
-7       axi_clk     151     inverted
+7       axi_clk     185     inverted
 ======  ==========  ======  ===========
 
 The ASAP7 scan flop has only an inverted output, so every flop inverts the data that it passes on,
@@ -261,8 +281,11 @@ the parity belong to the delivered netlist and are rechecked with it.
 Hand-off views
 ==============
 
-``make views`` builds the views from the final database into ``build/layout/views/``, with a
-``manifest.txt`` of their SHA-256 checksums. The views are build results and are not kept in the
+``make views`` builds the views of release 1.0 from its final database into ``build/layout/views/``,
+and ``make eco1-views`` those of release 1.1 from the ECO's database into ``build/eco1/layout/views/``,
+by the same recipe and checks. Each folder has a ``manifest.txt`` of the files' SHA-256 checksums.
+The abstract of 1.1 is byte-identical to that of 1.0, and ``make eco1-checks`` holds its pin map to
+``pin_map.rst``. The Liberty, netlist, SPEF and SDC files of 1.1 are new. The views are build results and are not kept in the
 repository; the release record lists the checksums of the released set. The layout flow is
 repeatable at its fixed thread count, and the GDS's build dates are cleared, so a rebuild of the
 release commit gives the same files.
