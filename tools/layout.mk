@@ -223,10 +223,14 @@ floorplan-check check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
 	  --synth-netlist $(FLOORPLAN_NETLIST) --lef $(LAYOUT_LEFS) --sources $(LAYOUT_DIR)/power_sources.txt
 
-picture: $(LAYOUT_FINAL)/ldpc_dec.gds
-	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(LAYOUT_DIR))/platform QT_QPA_PLATFORM=offscreen \
+# The picture is of the release layout, or of an ECO's with PICTURE_FINAL naming its folder.
+PICTURE_FINAL ?= $(LAYOUT_FINAL)
+
+picture: $(PICTURE_FINAL)/ldpc_dec.gds
+	PICTURE_DEF=$(abspath $(PICTURE_FINAL))/ldpc_dec.def PICTURE_FULL=$(abspath $(PICTURE_FINAL))/ldpc_dec_routed_full.png \
+	  PLATFORM_DIR=$(abspath $(LAYOUT_DIR))/platform QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(LAYOUT_THREADS) -exit $(abspath flow/picture.tcl)
-	convert $(LAYOUT_DIR)/ldpc_dec_routed_full.png -resize 800x -colors 64 $(LAYOUT_DIR)/ldpc_dec_routed.png
+	convert $(PICTURE_FINAL)/ldpc_dec_routed_full.png -resize 800x -colors 64 $(PICTURE_FINAL)/ldpc_dec_routed.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/orfs $(LAYOUT_DIR)/platform
