@@ -16,6 +16,15 @@
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
  
+@@ -41,7 +44,7 @@
+   localparam int OUT_DEPTH = 4096;
+   localparam int MAX_SEQUENCE = 256;
+   localparam int MAX_ERRORS = 20;
+-  localparam int unsigned WATCHDOG_CYCLES = 150000;
++  localparam int unsigned WATCHDOG_CYCLES = 300000;
+ 
+   // CLOCKS AND RESETS
+   real period_ns = 1.111;
 @@ -285,6 +288,21 @@
      return out_memory[packet_first[packet] + DECISION_BEATS][63:0];
    endfunction
@@ -38,7 +47,46 @@
    function automatic logic [63:0] make_status(input int frame_number, input int iterations);
      return {32'h0, frame_number[15:0], 11'h0, iterations[4:0]};
    endfunction
-@@ -751,6 +769,7 @@
+@@ -334,6 +352,28 @@
+     return send_frame(frame, frame_length[frame], frame_name[frame]);
+   endfunction
+ 
++  // A run of one-beat frames, each with tlast, under one sequence number.
++  function automatic int send_runts(input int frame, input int count);
++    int sequence_number;
++    logic [96:0] beat;
++
++    sequence_number = sequences;
++    sequences++;
++    sequence_name[sequence_number] = $sformatf("%0d one-beat frames", count);
++    sequence_length[sequence_number] = 1;
++    sequence_taken[sequence_number] = 0;
++    sequence_first_cycle[sequence_number] = 0;
++    sequence_last_cycle[sequence_number] = 0;
++    sequence_packet[sequence_number] = -1;
++    beat = in_memory[frame_first[frame]];
++    beat[96] = 1'b1;
++    repeat (count) begin
++      send_beat.push_back(beat);
++      send_sequence.push_back(sequence_number);
++    end
++    return sequence_number;
++  endfunction
++
+   function automatic void drive_input();
+     if (!input_offered && send_beat.size() > 0 && cycle >= send_not_before && !chance(input_gap_percent))
+       input_offered = 1'b1;
+@@ -462,6 +502,9 @@
+                              s_axis_llr_tready, m_axis_dec_tvalid, m_axis_dec_tlast, s_axil_awready, s_axil_wready,
+                              s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq, s_axil_bresp, s_axil_rresp, scan_out));
+ 
++    if (x_check_armed && s_axil_awready !== s_axil_wready)
++      report_error($sformatf("s_axil_awready %b and s_axil_wready %b differ", s_axil_awready, s_axil_wready));
++
+     // reset windows
+     if (cycle >= 2 && !core_rst_seen && (s_axis_llr_tready !== 1'b0 || m_axis_dec_tvalid !== 1'b0))
+       report_error($sformatf("core reset in force, but s_axis_llr_tready %b m_axis_dec_tvalid %b",
+@@ -751,6 +794,7 @@
        REG_PERF_ITERATION: return "PERF_ITERATION";
        REG_PERF_ROUND_TRIP: return "PERF_ROUND_TRIP";
        REG_PERF_CHECK_INTERVAL: return "PERF_CHECK_INTERVAL";
@@ -46,7 +94,7 @@
        default: return $sformatf("address %h", address);
      endcase
    endfunction
-@@ -851,6 +870,7 @@
+@@ -851,6 +895,7 @@
      int count;
      int dropped;
      int decoded;
@@ -54,7 +102,7 @@
  
      find_case(name, first_frame, frames, first_packet, count);
      write_register(REG_CTRL, control);
-@@ -872,16 +892,18 @@
+@@ -872,16 +917,18 @@
      end
      if (decoded != count)
        bench_fail($sformatf("case %0s has %0d whole frames and %0d output packets", name, decoded, count));
@@ -75,7 +123,7 @@
    endtask
  
    task automatic run_nonconverge();
-@@ -890,6 +912,7 @@
+@@ -890,6 +937,7 @@
      int first_packet;
      int count;
      int extrinsic_count;
@@ -83,7 +131,7 @@
      logic [63:0] status;
  
      find_case("noisy", first_frame, frames, first_packet, count);
-@@ -911,6 +934,8 @@
+@@ -911,6 +959,8 @@
                                 status_text(packet_seen_status[p])));
      expect_register(REG_LAST_FRAME, 32'h0000_0003, "after the noisy frames");
      expect_register(REG_FRAMES_DECODED, count, "after the noisy frames");
@@ -92,7 +140,7 @@
      expect_perf("after the noisy frames");
  
      // Frames far below the working point, in which write-backs of every lane keep four extrinsic entries
-@@ -926,7 +951,198 @@
+@@ -926,7 +976,198 @@
      status = packet_status(first_packet + frames - 1);
      expect_register(REG_LAST_FRAME, {23'h0, status[8], 3'h0, status[4:0]}, "after the extrinsic frames");
      expect_register(REG_FRAMES_DECODED, count + frames, "after the extrinsic frames");
@@ -291,7 +339,7 @@
    endtask
  
    // WORKLOAD
-@@ -973,6 +1189,7 @@
+@@ -973,6 +1214,7 @@
      read_register(REG_PERF_ROUND_TRIP, perf_round_trip);
      read_register(REG_PERF_CHECK_INTERVAL, perf_check_interval);
      expect_register(REG_FRAMES_DECODED, frames, "after the workload");
@@ -299,7 +347,7 @@
      if (perf_iteration != ITERATION_CYCLES || perf_round_trip != ROUND_TRIP_CYCLES
          || perf_check_interval != CHECK_INTERVAL_CYCLES)
        report_error($sformatf("PERF registers read iteration %0d round trip %0d check interval %0d, expected %0d, %0d and %0d",
-@@ -1113,6 +1330,13 @@
+@@ -1113,6 +1355,13 @@
      int first_counted;
      int packets_before;
      logic [31:0] status;
@@ -313,7 +361,7 @@
  
      find_case("workload", first_frame, frames, first_packet, count);
      write_register(REG_IRQ_ENABLE, 32'h3);
-@@ -1154,6 +1378,7 @@
+@@ -1154,6 +1403,7 @@
      expect_register(REG_FRAMES_DROPPED, cut, "after the rest of the interrupted frame");
      expect_register(REG_FRAMES_DECODED, decoded, "after the frames that follow the core reset");
      expect_register(REG_IRQ_STATUS, 32'h3, "after the frames that follow the core reset");
@@ -321,7 +369,7 @@
  
      // second reset: a decision packet half out
      for (int f = 4; f < 7; f++)
-@@ -1211,16 +1436,17 @@
+@@ -1211,16 +1461,17 @@
        if (packet_status(first_packet + p) % 32 < packet_status(first_packet + quick) % 32)
          quick = p;
      write_register(REG_IRQ_ENABLE, 32'h1);
@@ -341,7 +389,7 @@
        packets_before = packets;
        send_aligned(first_frame + quick, first_packet + quick, 0, sequence_number);
        reset_edge = sequence_first_cycle[sequence_number] + rise_offset - lead;
-@@ -1234,6 +1460,9 @@
+@@ -1234,6 +1485,9 @@
        read_register(REG_IRQ_STATUS, status);
        expect_register(REG_FRAMES_DECODED, decoded + status[0],
                        $sformatf("one-cycle core reset %0d edges ahead of the done event", lead));
@@ -351,7 +399,7 @@
        if (verbose)
          $display("INFO one-cycle core reset at edge %0d, %0d ahead of the done event: counted %0d", reset_edge, lead,
                   status[0]);
-@@ -1247,6 +1476,74 @@
+@@ -1247,6 +1501,74 @@
      if (first_counted == 0 || first_counted == 8)
        report_error($sformatf("one-cycle core resets 8 to 1 edges ahead of the done event: the first counted frame at %0d",
                               first_counted));
@@ -426,7 +474,7 @@
    endtask
  
    // AXI RESET
-@@ -1266,6 +1563,8 @@
+@@ -1266,6 +1588,8 @@
      logic [1:0] read_response;
      logic [63:0] status;
      int unsigned release_edge;
@@ -435,7 +483,7 @@
  
      find_case("noisy", noisy_first, noisy_frames, noisy_packet, noisy_count);
      find_case("workload", work_first, work_frames, work_packet, work_count);
-@@ -1321,6 +1620,7 @@
+@@ -1321,6 +1645,7 @@
      expect_register(REG_IRQ_STATUS, 32'h0, "after the axi reset");
      expect_register(REG_FRAMES_DECODED, 32'h0, "after the axi reset");
      expect_register(REG_FRAMES_DROPPED, 32'h0, "after the axi reset");
@@ -443,7 +491,7 @@
      expect_register(REG_LAST_FRAME, 32'h0, "after the axi reset");
      expect_register(REG_IRQ_ENABLE, 32'h1, "after the axi reset");
      expect_register(REG_ID, ID_VALUE, "after the axi reset");
-@@ -1331,9 +1631,59 @@
+@@ -1331,9 +1656,59 @@
      wait_drained("decisions after the axi reset");
      wait_irq(1'b1, 200, "done after the axi reset");
      expect_register(REG_FRAMES_DECODED, 32'h2, "after the frames that follow the axi reset");
@@ -504,7 +552,115 @@
    endtask
  
    // BACKPRESSURE
-@@ -1508,6 +1858,11 @@
+@@ -1427,6 +1802,107 @@
+     axi_points(2);
+     if (irq !== 1'b1)
+       report_error("irq low with dropped frames and only the dropped interrupt enabled");
++    count_dropped_bits(6);
++    count_decoded_bits(3, 0, 3);
++    check_address_bits();
++  endtask
++
++  // COUNTER BITS
++  // A counter is read at 2**k - 1 and 2**k for every k it reaches, so each bit is seen as 1 below a 0 and as 0
++  // below a 1. One-beat frames are dropped every two core cycles, which takes FRAMES_DROPPED to 2**13.
++  localparam int DROPPED_TOP = 8192;
++  localparam int DECODED_TOP = 128;
++
++  function automatic int next_target(input int value);
++    int target;
++
++    target = 1;
++    while (target <= value)
++      target *= 2;
++    return target - 1 > value ? target - 1 : target;
++  endfunction
++
++  task automatic count_dropped_bits(input int dropped);
++    int first_frame;
++    int frames;
++    int first_packet;
++    int count;
++    int target;
++
++    find_case("malformed", first_frame, frames, first_packet, count);
++    while (dropped < DROPPED_TOP) begin
++      target = next_target(dropped);
++      void'(send_runts(first_frame, target - dropped));
++      dropped = target;
++      wait_drained("one-beat frames");
++      axi_points(4);
++      expect_register(REG_FRAMES_DROPPED, dropped, $sformatf("after %0d drops", dropped));
++    end
++  endtask
++
++  // Every frame of the sweep is cut to one iteration and fails, because the slowest workload frame needs more,
++  // so FRAMES_DECODED and FRAMES_FAILED step together from different starting values.
++  task automatic count_decoded_bits(input int decoded, input int failed, input int frame_number);
++    int first_frame;
++    int frames;
++    int first_packet;
++    int count;
++    int slow;
++    int batch;
++    logic [63:0] status;
++    logic [63:0] slow_status;
++
++    find_case("workload", first_frame, frames, first_packet, count);
++    slow = 0;
++    for (int p = 0; p < count; p++) begin
++      status = packet_status(first_packet + p);
++      slow_status = packet_status(first_packet + slow);
++      if (status[4:0] > slow_status[4:0])
++        slow = p;
++    end
++    slow_status = packet_status(first_packet + slow);
++    if (slow_status[4:0] < 2)
++      bench_fail("the slowest workload frame converges in one iteration");
++
++    write_register(REG_CTRL, 32'h0000_0101);
++    while (decoded < DECODED_TOP) begin
++      batch = next_target(decoded) - decoded;
++      if (next_target(failed) - failed < batch)
++        batch = next_target(failed) - failed;
++      repeat (batch) begin
++        void'(send_whole(first_frame + slow));
++        expect_status_only(make_status(frame_number, 1), '1, "sweep frame");
++        frame_number++;
++      end
++      decoded += batch;
++      failed += batch;
++      wait_drained("sweep frames");
++      axi_points(4);
++      expect_register(REG_FRAMES_DECODED, decoded, $sformatf("after %0d decoded frames", decoded));
++      expect_register(REG_FRAMES_FAILED, failed, $sformatf("after %0d failed frames", failed));
++    end
++    expect_register(REG_LAST_FRAME, 32'h1, "after the sweep");
++    write_register(REG_CTRL, CTRL_DEFAULT);
++  endtask
++
++  // ADDRESS BITS
++  // Every address one bit away from a register, in bits [11:2], must read that other register or nothing.
++  task automatic check_address_bits();
++    logic [31:0] value [0:10];
++    logic [11:0] neighbour;
++
++    for (int r = 0; r <= 10; r++)
++      read_register(12'(4 * r), value[r]);
++    for (int r = 0; r <= 10; r++)
++      for (int b = 2; b < 12; b++) begin
++        neighbour = 12'(4 * r) ^ (12'h1 << b);
++        if (neighbour <= REG_FRAMES_FAILED)
++          post_read(neighbour, 1'b1, 1'b1, RESP_OKAY, value[neighbour[11:2]],
++                    $sformatf("one address bit from %0s", register_name(12'(4 * r))));
++        else
++          post_read(neighbour, 1'b1, 1'b1, RESP_SLVERR, 32'h0,
++                    $sformatf("one address bit from %0s", register_name(12'(4 * r))));
++      end
+   endtask
+ 
+   // REGISTERS
+@@ -1508,6 +1984,11 @@
      logic [1:0] write_response;
      logic [63:0] status;
      logic [11:0] unmapped [0:7];
@@ -516,7 +672,7 @@
  
      find_case("workload", first_frame, frames, first_packet, count);
  
-@@ -1522,6 +1877,7 @@
+@@ -1522,6 +2003,7 @@
      expect_register(REG_PERF_ITERATION, 32'h0, "reset value");
      expect_register(REG_PERF_ROUND_TRIP, 32'h0, "reset value");
      expect_register(REG_PERF_CHECK_INTERVAL, 32'h0, "reset value");
@@ -524,7 +680,7 @@
      if (irq !== 1'b0)
        report_error("irq high after reset");
  
-@@ -1534,9 +1890,10 @@
+@@ -1534,9 +2016,10 @@
      access_check(REG_CTRL, 32'h0, 4'h2, RESP_OKAY, 32'h0000_001F, "CTRL byte 1 cleared");
      access_check(REG_CTRL, 32'h0000_0055, 4'hF, RESP_OKAY, 32'h0000_0015, "CTRL pattern");
      access_check(REG_CTRL, CTRL_DEFAULT, 4'hF, RESP_OKAY, CTRL_DEFAULT, "CTRL restored");
@@ -538,7 +694,7 @@
      access_check(REG_IRQ_ENABLE, 32'h2, 4'h1, RESP_OKAY, 32'h2, "IRQ_ENABLE byte 0");
      access_check(REG_IRQ_ENABLE, 32'h0, 4'hF, RESP_OKAY, 32'h0, "IRQ_ENABLE cleared");
      access_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "IRQ_STATUS with nothing set");
-@@ -1547,10 +1904,11 @@
+@@ -1547,10 +2030,11 @@
      access_check(REG_PERF_ITERATION, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ITERATION is read-only");
      access_check(REG_PERF_ROUND_TRIP, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ROUND_TRIP is read-only");
      access_check(REG_PERF_CHECK_INTERVAL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL is read-only");
@@ -553,7 +709,7 @@
      unmapped[2] = 12'h404;
      unmapped[3] = 12'h80C;
      unmapped[4] = 12'hFFC;
-@@ -1571,7 +1929,8 @@
+@@ -1571,7 +2055,8 @@
      write_register(REG_IRQ_ENABLE, 32'h0);
      post_read(REG_ID | 12'h3, 1'b1, 1'b1, RESP_OKAY, ID_VALUE, "ID read at byte 3");
      post_read(REG_PERF_CHECK_INTERVAL | 12'h3, 1'b1, 1'b1, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL read at byte 3");
@@ -563,7 +719,7 @@
      write_register(REG_CTRL, CTRL_DEFAULT);
  
      // held responses
-@@ -1597,10 +1956,10 @@
+@@ -1597,10 +2082,10 @@
      expect_register(REG_IRQ_ENABLE, 32'h3, "after the write beside a read");
      collide(REG_IRQ_ENABLE, 32'h0, 4'h1, RESP_OKAY, 32'h3, "IRQ_ENABLE collision");
      expect_register(REG_IRQ_ENABLE, 32'h0, "after the write beside a read");
@@ -576,7 +732,7 @@
      collide(12'hFFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped collision");
      expect_register(REG_CTRL, CTRL_DEFAULT, "after the unmapped collisions");
      if (irq !== 1'b0)
-@@ -1674,10 +2033,10 @@
+@@ -1674,10 +2159,10 @@
      axi_points(4);
      expect_register(REG_IRQ_STATUS, 32'h3, "done and dropped");
      expect_register(REG_FRAMES_DROPPED, 32'h1, "after the short frame");
@@ -589,7 +745,7 @@
          report_error($sformatf("irq %b with IRQ_STATUS 3 and IRQ_ENABLE %0d", irq, enable));
      end
      post_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, 1'b1, RESP_OKAY, "IRQ_STATUS upper bytes");
-@@ -1741,6 +2100,79 @@
+@@ -1741,6 +2226,79 @@
      collide(REG_CTRL, 32'h0000_0005, 4'h1, RESP_OKAY, CTRL_DEFAULT, "CTRL collision, byte 0");
      expect_register(REG_CTRL, 32'h0000_0105, "after the byte 0 write beside a read");
      write_register(REG_CTRL, CTRL_DEFAULT);
@@ -669,7 +825,7 @@
    endtask
  
    // MAIN
-@@ -1757,7 +2189,9 @@
+@@ -1757,10 +2315,12 @@
      decision_ready_percent = 100;
      case (test_name)
        "reset_axi": needed = '{"noisy", "workload"};
@@ -679,4 +835,8 @@
 +      "nonconverge": needed = '{"noisy", "extrinsic", "workload"};
        "fullscale": needed = '{"fullscale"};
        "duplicate": needed = '{"duplicate"};
-       "malformed": needed = '{"malformed"};
+-      "malformed": needed = '{"malformed"};
++      "malformed": needed = '{"malformed", "workload"};
+       "partial": needed = '{"partial"};
+       "saturate": needed = '{"saturate"};
+       default: needed = '{"workload"};
