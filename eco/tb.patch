@@ -552,13 +552,13 @@
    endtask
  
    // BACKPRESSURE
-@@ -1427,6 +1802,107 @@
+@@ -1427,6 +1802,104 @@
      axi_points(2);
      if (irq !== 1'b1)
        report_error("irq low with dropped frames and only the dropped interrupt enabled");
 +    count_dropped_bits(6);
 +    count_decoded_bits(3, 0, 3);
-+    check_address_bits();
++    check_address_decode();
 +  endtask
 +
 +  // COUNTER BITS
@@ -639,28 +639,25 @@
 +    write_register(REG_CTRL, CTRL_DEFAULT);
 +  endtask
 +
-+  // ADDRESS BITS
-+  // Every address one bit away from a register, in bits [11:2], must read that other register or nothing.
-+  task automatic check_address_bits();
++  // ADDRESS DECODE
++  // Every word address is read once the counters hold distinct values, and must return its register or 0 with SLVERR.
++  task automatic check_address_decode();
 +    logic [31:0] value [0:10];
-+    logic [11:0] neighbour;
++    logic [11:0] address;
 +
 +    for (int r = 0; r <= 10; r++)
 +      read_register(12'(4 * r), value[r]);
-+    for (int r = 0; r <= 10; r++)
-+      for (int b = 2; b < 12; b++) begin
-+        neighbour = 12'(4 * r) ^ (12'h1 << b);
-+        if (neighbour <= REG_FRAMES_FAILED)
-+          post_read(neighbour, 1'b1, 1'b1, RESP_OKAY, value[neighbour[11:2]],
-+                    $sformatf("one address bit from %0s", register_name(12'(4 * r))));
-+        else
-+          post_read(neighbour, 1'b1, 1'b1, RESP_SLVERR, 32'h0,
-+                    $sformatf("one address bit from %0s", register_name(12'(4 * r))));
-+      end
++    for (int word = 0; word < 1024; word++) begin
++      address = 12'(4 * word);
++      if (address <= REG_FRAMES_FAILED)
++        post_read(address, 1'b1, 1'b1, RESP_OKAY, value[word], "address sweep");
++      else
++        post_read(address, 1'b1, 1'b1, RESP_SLVERR, 32'h0, "address sweep");
++    end
    endtask
  
    // REGISTERS
-@@ -1508,6 +1984,11 @@
+@@ -1508,6 +1981,11 @@
      logic [1:0] write_response;
      logic [63:0] status;
      logic [11:0] unmapped [0:7];
@@ -672,7 +669,7 @@
  
      find_case("workload", first_frame, frames, first_packet, count);
  
-@@ -1522,6 +2003,7 @@
+@@ -1522,6 +2000,7 @@
      expect_register(REG_PERF_ITERATION, 32'h0, "reset value");
      expect_register(REG_PERF_ROUND_TRIP, 32'h0, "reset value");
      expect_register(REG_PERF_CHECK_INTERVAL, 32'h0, "reset value");
@@ -680,7 +677,7 @@
      if (irq !== 1'b0)
        report_error("irq high after reset");
  
-@@ -1534,9 +2016,10 @@
+@@ -1534,9 +2013,10 @@
      access_check(REG_CTRL, 32'h0, 4'h2, RESP_OKAY, 32'h0000_001F, "CTRL byte 1 cleared");
      access_check(REG_CTRL, 32'h0000_0055, 4'hF, RESP_OKAY, 32'h0000_0015, "CTRL pattern");
      access_check(REG_CTRL, CTRL_DEFAULT, 4'hF, RESP_OKAY, CTRL_DEFAULT, "CTRL restored");
@@ -694,7 +691,7 @@
      access_check(REG_IRQ_ENABLE, 32'h2, 4'h1, RESP_OKAY, 32'h2, "IRQ_ENABLE byte 0");
      access_check(REG_IRQ_ENABLE, 32'h0, 4'hF, RESP_OKAY, 32'h0, "IRQ_ENABLE cleared");
      access_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "IRQ_STATUS with nothing set");
-@@ -1547,10 +2030,11 @@
+@@ -1547,10 +2027,11 @@
      access_check(REG_PERF_ITERATION, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ITERATION is read-only");
      access_check(REG_PERF_ROUND_TRIP, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_ROUND_TRIP is read-only");
      access_check(REG_PERF_CHECK_INTERVAL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL is read-only");
@@ -709,7 +706,7 @@
      unmapped[2] = 12'h404;
      unmapped[3] = 12'h80C;
      unmapped[4] = 12'hFFC;
-@@ -1571,7 +2055,8 @@
+@@ -1571,7 +2052,8 @@
      write_register(REG_IRQ_ENABLE, 32'h0);
      post_read(REG_ID | 12'h3, 1'b1, 1'b1, RESP_OKAY, ID_VALUE, "ID read at byte 3");
      post_read(REG_PERF_CHECK_INTERVAL | 12'h3, 1'b1, 1'b1, RESP_OKAY, 32'h0, "PERF_CHECK_INTERVAL read at byte 3");
@@ -719,7 +716,7 @@
      write_register(REG_CTRL, CTRL_DEFAULT);
  
      // held responses
-@@ -1597,10 +2082,10 @@
+@@ -1597,10 +2079,10 @@
      expect_register(REG_IRQ_ENABLE, 32'h3, "after the write beside a read");
      collide(REG_IRQ_ENABLE, 32'h0, 4'h1, RESP_OKAY, 32'h3, "IRQ_ENABLE collision");
      expect_register(REG_IRQ_ENABLE, 32'h0, "after the write beside a read");
@@ -732,7 +729,7 @@
      collide(12'hFFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 32'h0, "unmapped collision");
      expect_register(REG_CTRL, CTRL_DEFAULT, "after the unmapped collisions");
      if (irq !== 1'b0)
-@@ -1674,10 +2159,10 @@
+@@ -1674,10 +2156,10 @@
      axi_points(4);
      expect_register(REG_IRQ_STATUS, 32'h3, "done and dropped");
      expect_register(REG_FRAMES_DROPPED, 32'h1, "after the short frame");
@@ -745,7 +742,7 @@
          report_error($sformatf("irq %b with IRQ_STATUS 3 and IRQ_ENABLE %0d", irq, enable));
      end
      post_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, 1'b1, RESP_OKAY, "IRQ_STATUS upper bytes");
-@@ -1741,6 +2226,79 @@
+@@ -1741,6 +2223,79 @@
      collide(REG_CTRL, 32'h0000_0005, 4'h1, RESP_OKAY, CTRL_DEFAULT, "CTRL collision, byte 0");
      expect_register(REG_CTRL, 32'h0000_0105, "after the byte 0 write beside a read");
      write_register(REG_CTRL, CTRL_DEFAULT);
@@ -825,7 +822,7 @@
    endtask
  
    // MAIN
-@@ -1757,10 +2315,12 @@
+@@ -1757,10 +2312,12 @@
      decision_ready_percent = 100;
      case (test_name)
        "reset_axi": needed = '{"noisy", "workload"};
