@@ -16,3 +16,20 @@ ldpc_dec,setup_slack_ns,0.046432
 ldpc_dec,synth_cells,57257
 ldpc_dec,timed_endpoints,52278
 ldpc_dec,wire_length_um,520273
+ldpc_dec_eco1,bench_check_interval_cycles,8
+ldpc_dec_eco1,bench_cycles,53086
+ldpc_dec_eco1,bench_iteration_cycles,1054
+ldpc_dec_eco1,bench_round_trip_cycles,22
+ldpc_dec_eco1,bench_throughput_mbps,1043.1
+ldpc_dec_eco1,cell_area_um2,9990.06
+ldpc_dec_eco1,core_area_um2,24877
+ldpc_dec_eco1,die_area_um2,26276.7
+ldpc_dec_eco1,excepted_endpoints,0
+ldpc_dec_eco1,exceptions,2
+ldpc_dec_eco1,hold_slack_ns,0.008864
+ldpc_dec_eco1,period_ns,1.111
+ldpc_dec_eco1,power_mw,45.5661
+ldpc_dec_eco1,setup_slack_ns,0.046456
+ldpc_dec_eco1,synth_cells,57762
+ldpc_dec_eco1,timed_endpoints,52414
+ldpc_dec_eco1,wire_length_um,522820
