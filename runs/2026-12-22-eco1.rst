@@ -6,9 +6,9 @@ the two clock pins. It is made on the routed release 1.0 database, which ``make`
 byte from the frozen sources, and is released as 1.1. The ports, pins, outline, M7 reserve and
 abstract stay as released.
 
-Figures below come from the development runs of commit 687ecb7 on one build (the release database
-rebuilt, then ``make eco1`` at four threads and ``signoff run signoff/ldpc_dec_eco1.toml``). The
-release 1.1 record gives the figures of the clean run.
+Figures below come from the release 1.1 run of commit ec9ebfb (``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout, ``runs/2026-12-22-release-1.1.rst``). The development
+runs of commit 687ecb7 on an earlier machine gave the same figures, count for count and to 0.1 ps.
 
 What changed
 ------------
@@ -110,21 +110,21 @@ which ``make eco1-frozen`` writes from the patch and ``make eco1-frozen-check`` 
 Slack and offset
 ----------------
 
-=========================================== =========== ===========
-figure                                      release 1.0 ECO 1
-=========================================== =========== ===========
-setup, core_clk at SS (sign-off)            +46.4 ps    +46.5 ps
-hold at FF, whole block (sign-off)          +7.8 ps     +8.9 ps
-core-to-axi hold at FF (sign-off)           +7.8 ps     +42.7 ps
-axi-to-core hold at FF (sign-off)           +45.8 ps    +55.9 ps
-core-to-axi hold at SS (sign-off)           +47.8 ps    +84.8 ps
-axi-to-core hold at SS (sign-off)           +112.3 ps   +123.8 ps
-lag allowed at FF, views                    13.5 ps     48.9 ps
-lead allowed at FF, views                   42.0 ps     53.0 ps
-lag allowed at SS, views                    60.6 ps     98.6 ps
-lead allowed at SS, views                   104.8 ps    119.5 ps
-axi_clk insertion at FF, SS (sign-off)      153.1, 262.3 154.5, 264.6
-=========================================== =========== ===========
+====================================== ============ ============
+figure                                 release 1.0  ECO 1
+====================================== ============ ============
+setup, core_clk at SS (sign-off)       +46.4 ps     +46.5 ps
+hold at FF, whole block (sign-off)     +7.8 ps      +8.9 ps
+core-to-axi hold at FF (sign-off)      +7.8 ps      +42.7 ps
+axi-to-core hold at FF (sign-off)      +45.8 ps     +55.9 ps
+core-to-axi hold at SS (sign-off)      +47.8 ps     +84.8 ps
+axi-to-core hold at SS (sign-off)      +112.3 ps    +123.8 ps
+lag allowed at FF, views               13.5 ps      48.9 ps
+lead allowed at FF, views              42.0 ps      53.0 ps
+lag allowed at SS, views               60.6 ps      98.6 ps
+lead allowed at SS, views              104.8 ps     119.5 ps
+axi_clk insertion at FF, SS (sign-off) 153.1, 262.3 154.5, 264.6
+====================================== ============ ============
 
 The sign-off lines are the worst slack over the endpoints of each clock pair in sign-off's
 per-endpoint report (``timing/func/CORNER/sta.tsv``); the views lines are ``make clock-crossing``.
@@ -140,6 +140,11 @@ Not checked or open
 -------------------
 
 * The flow's own report at the end of the round reads +20.2 ps for the fast core-to-axi hold, where
-  sign-off and the views read +42.7 ps and +48.9 ps. That session still holds both corners; the path
-  behind its figure was not traced in this round.
+  sign-off and the views read +42.7 ps and +48.9 ps. Its path runs from the input port scan_en
+  through the scan-out gate to the output port scan_out[7], with no register on it. The layout
+  constraints clear the case analysis of scan_en so that one session repairs both modes, and so
+  time this port-to-port path between the two clocks. Sign-off sets scan_en to a constant in each
+  mode (0 in the functional mode, 1 in shift), so it times no path from that pin, which is a static
+  mode signal for the top. The path does not bound the clock-pin offset, which concerns register
+  paths.
 * The hold buffers and memory taps of release 1.0 stay as they were (design review, row 28).

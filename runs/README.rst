@@ -8,8 +8,8 @@ clocks, so they are estimates until the routed, extracted run.
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 Run        Commit  Stage reached      WNS (ps)     TNS (ps)    Hold    Overflow  DRC        Area (um2)   Record
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
-synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a        18,789 (syn) ``2026-12-21-first-synthesis.rst``
-synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a        12,152 (syn) ``2026-12-21-first-synthesis.rst``
+synth-1    2581b23 synthesis, N_CNU 2 -58.9 (est.)  n/a         n/a     n/a       n/a       18,789 (syn) ``2026-12-21-first-synthesis.rst``
+synth-2    b0f4209 synthesis, N_CNU 1 -42.8 (est.)  n/a         n/a     n/a       n/a       12,152 (syn) ``2026-12-21-first-synthesis.rst``
 place-1    b0f4209 detailed placement +36.7        0           not run not run   not run    13,248 (pl)  ``2026-12-21-first-placement.rst``
 cts-1      a82c618 clock tree, repair +29.3        0           +10.2   n/a       n/a        n/a          ``2026-12-21-clock-tree-and-global-route.rst``
 route-1    a82c618 global route fails n/a          n/a         n/a     393,048   not run    n/a          ``2026-12-21-clock-tree-and-global-route.rst``
@@ -27,13 +27,21 @@ clk-A      d8d264c routed, s/o timing +64.3 (s/o)   0           +9.3    0       
 clk-C      d8d264c routed, s/o timing +44.7 (s/o)   0           +9.4    0         0          n/a          ``2026-12-21-clock-balance-and-memory-taps.rst``
 signoff-3  3e7b847 whole, recorded    +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-21-release-signoff.rst``
 release-1  9ec915b whole, --release   +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-21-release-1.0.rst``
+eco1-dev   687ecb7 ECO round, s/o     +46.5 (s/o)  0           +8.9    n/a       0          9,990 (s/o)  ``2026-12-22-eco1.rst``
+release-2  ec9ebfb 1.0 again, --rel.  +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-22-release-1.1.rst``
+eco1-rel   ec9ebfb ECO 1, --release   +46.5        0           +8.9    n/a       0          9,990 (s/o)  ``2026-12-22-release-1.1.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
 Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
 registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
 signoff-3, the release run on a clean checkout; release-1, release 1.0, rebuilt the same layout on a clean
-checkout of 9ec915b and wrote the same figures, then passed ``signoff run --release`` on that build. The run clk-A is the axi_clk chain of d8d264c with the
+checkout of 9ec915b and wrote the same figures, then passed ``signoff run --release`` on that build. The runs release-2 and eco1-rel are one ``make signoff
+SIGNOFF_ARGS=--record`` of a clean checkout of ec9ebfb, which rebuilt release 1.0 byte for byte and
+then made ECO 1 on it, followed by ``signoff run --release`` on both configurations; their figures
+are the ``ldpc_dec`` and ``ldpc_dec_eco1`` rows of ``runs/signoff.csv``. The run eco1-dev is ECO 1
+made with the scripts of 687ecb7 on a rebuilt release database, with the same figures. The ECO
+round reroutes only the touched nets incrementally and reports no global-route overflow. The run clk-A is the axi_clk chain of d8d264c with the
 memory taps of 3fb0279 (three levels, scored on the miss alone, the chain placed before the taps). The run hold-1 is the flow of badf5de with five extra lines in the layout's constraints, timed by
 sign-off alone. The run scan-cut-1 is the scripts of 5a7b723 with every scan_en path cut by a false path, and
 scan-4T-1 gives these paths four periods instead; their record also lists six seeds of global placement
