@@ -258,7 +258,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        timing and cannot give 25 ps both ways (axi-to-core hold is only 45.8 ps at FF).
      - Sign-off timing of ECO 1 and ``make clock-crossing`` on its views,
        runs/2026-12-22-eco1.rst.
-     - See the release 1.1 record.
+     - Met in release 1.1 (ec9ebfb): lag 42 ps and lead 53 ps at FF, 84 and 119 ps at SS.
    * - 26
      - The runs table gave one Area column with figures of three kinds (synthesis 12,152, placement
        13,248, sign-off 9,954 um2) and no definition.
@@ -324,8 +324,8 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - The path is timed as a synchronous crossing, repaired with the other core-to-axi paths, and
        the new flops join the chain beside the registers whose clock net they share.
      - Sign-off of ECO 1 (timing, crossings, equivalence, frozen) and ``make eco1-checks`` (scan
-       shift through every chain), runs/2026-12-22-eco1.rst.
-     - See the release 1.1 record.
+       shift through every chain), runs/2026-12-22-release-1.1.rst.
+     - Passes in release 1.1 (ec9ebfb).
 
 Tests and runs
 ==============

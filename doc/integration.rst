@@ -15,12 +15,12 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 The current release is 1.1. It is ECO 1 on the routed database of release 1.0, which adds the
 failed-frame interrupt and counter (``interface.rst``, revision 1.1) and widens the offset allowed
 between the two clock pins. Its ports, pins, outline, M7 reserve and abstract are those of release
-1.0, so a top floorplanned and routed for 1.0 takes 1.1 without change. Figures in these notes come
-from the release 1.0 run unless a line names 1.1: ``make signoff`` and ``signoff run
-signoff/ldpc_dec.toml --release`` on one clean checkout of commit 9ec915b, recorded in
-``runs/2026-12-21-release-1.0.rst``. The figures of 1.1 come from ``runs/2026-12-22-eco1.rst`` until
-the release 1.1 record replaces them. "Sign-off" names the ``signoff`` tool's run, and "the views"
-the files that ``make views`` (1.0) or ``make eco1-views`` (1.1) wrote in it.
+1.0, so a top floorplanned and routed for 1.0 takes 1.1 without change. Figures of 1.1 come from
+``make signoff`` and ``signoff run --release`` on one clean checkout of commit ec9ebfb, recorded in
+``runs/2026-12-22-release-1.1.rst``. Figures that name 1.0, or no release, come from the release 1.0
+run of commit 9ec915b (``runs/2026-12-21-release-1.0.rst``); the 1.1 run rebuilt that layout byte
+for byte. "Sign-off" names the ``signoff`` tool's run, and "the views" the files that ``make views``
+(1.0) or ``make eco1-views`` (1.1) wrote in it.
 
 Instantiation
 =============
@@ -112,7 +112,7 @@ SS       84 ps (sign-off hold)       119 ps (views hold)
 
 The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, which leaves at least
 17 ps at FF for the difference between the block alone and flat timing at the top. Release 1.0
-allowed only 7 ps of lag and 40 ps of lead at FF, set by its worst hold path (+7.8 ps, core_clk to
+allowed only 7 ps of lag and 42 ps of lead at FF, set by its worst hold path (+7.8 ps, core_clk to
 axi_clk). ECO 1 added hold delay at the 36 core-to-axi endpoints that had less than 32 ps at FF
 and left the clock trees as they were (``runs/2026-12-22-eco1.rst``).
 
