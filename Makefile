@@ -39,33 +39,6 @@ mutant-tests:
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# ECO 1 SOURCES
-# The released sources stay as they are. ECO 1 changes a copy of them by the patches in eco/,
-# and its own sign-off configuration names that copy.
-ECO1_CONFIG  := signoff/ldpc_dec_eco1.toml
-ECO1_DIR     := build/eco1
-ECO1_SOURCE  := $(ECO1_DIR)/source
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
-ECO1_FINAL   := $(ECO1_DIR)/layout/final
-ECO1_VIEWS   := $(ECO1_DIR)/layout/views
-
-.PHONY: eco1-source eco1-bench-ci
-
-eco1-source: $(ECO1_SOURCE)/design.json
-
-$(ECO1_SOURCE)/design.json: $(ECO1_PATCHES) design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tests/cases/* constraints/*.sdc)
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)/tests
-	cp -r rtl tb constraints design.json $(ECO1_SOURCE)/
-	cp -r tests/cases $(ECO1_SOURCE)/tests/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { rm -rf $(ECO1_SOURCE); exit 1; }; \
-	done
-
-eco1-bench-ci: $(ECO1_SOURCE)/design.json
-	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci-eco1-function
-
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/layout/placed.def --out build/signoff/early
@@ -73,7 +46,6 @@ early:
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
-include tools/eco.mk
 
 # HAND-OVER CHECKS
 DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
@@ -101,18 +73,35 @@ pin-map-check: $(CHECK_VIEWS)/manifest.txt
 	cmp $(PIN_MAP) $(dir $(CHECK_VIEWS))pin_map.rst
 
 # Worst slacks between the two clocks in the views, at both corners: the offset that the top
-# may leave between the two clock pins.
+# may leave between the two clock pins, which must reach 25 ps each way.
 CROSSING_REPORT ?= build/clock_crossing.txt
+CROSSING_LEAST_OFFSET = 25
 
 clock-crossing: $(CHECK_VIEWS)/manifest.txt
 	$(PYTHON) scripts/clock_crossing.py --netlist $(CHECK_VIEWS)/ldpc_dec.v --spef $(CHECK_VIEWS)/ldpc_dec.spef \
 	  --corner slow $(CHECK_VIEWS)/ldpc_dec_func_slow.sdc --liberty $(call view_liberty,SS) \
 	  --corner fast $(CHECK_VIEWS)/ldpc_dec_func_fast.sdc --liberty $(call view_liberty,FF) \
-	  > $(CROSSING_REPORT); status=$$?; cat $(CROSSING_REPORT); exit $$status
+	  --least-offset $(CROSSING_LEAST_OFFSET) > $(CROSSING_REPORT); status=$$?; cat $(CROSSING_REPORT); exit $$status
+
+# Cells and power by group on the final layout. The hold-cell count is held to release 1.2's
+# target; the breakdown with power needs a sign-off run's per-instance power.
+HOLD_CELL_LIMIT = 2120
+BREAKDOWN_NETLIST ?= $(LAYOUT_FINAL)/ldpc_dec.v
+BREAKDOWN_POWER ?= build/signoff/ldpc_dec/power/instances.tsv
+
+.PHONY: hold-cells breakdown
+
+hold-cells:
+	$(PYTHON) scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
+	  --liberty $(ASAP7_SLOW_LIBS) $(LAYOUT_MEMORY) --max-hold $(HOLD_CELL_LIMIT)
+
+breakdown:
+	$(PYTHON) scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
+	  --liberty $(ASAP7_SLOW_LIBS) $(LAYOUT_MEMORY) --power $(BREAKDOWN_POWER)
 
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
-ci: test mutant-tests bench-ci eco1-bench-ci place-ci equiv-placed early floorplan-check power-sources-check
+ci: test mutant-tests bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 POWER_SOURCES_HEADER = \
@@ -129,32 +118,14 @@ power-sources-check:
 # WHOLE SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
-# runs the placement checks and writes the placed DEF that the floorplan check reads. Release 1.0
-# is built and signed off first, then ECO 1 on its database, with the same own checks run on the
-# ECO's layout, netlist, GDS and views.
-SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing
+# runs the placement checks and writes the placed DEF that the floorplan check reads.
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells
 SIGNOFF_ARGS ?=
-ECO1_OWN = $(SIGNOFF_OWN) eco1-frozen-check
-ECO1_OWN_ARGS = DEF=$(ECO1_FINAL)/ldpc_dec.def GDS=$(ECO1_FINAL)/ldpc_dec.gds NETLIST=$(ECO1_FINAL)/ldpc_dec.v \
-  CHECK_VIEWS=$(ECO1_VIEWS) SIM_DIR=$(ECO1_DIR)/own XCHECK_RTL_FILES="$(ECO1_RTL_FILES)" \
-  FLOORPLAN_DEF=$(ECO1_FINAL)/ldpc_dec.def FLOORPLAN_NETLIST=$(ECO1_NETLIST) CROSSING_REPORT=$(ECO1_DIR)/clock_crossing.txt
 
-signoff: place final views eco1 eco1-views
+signoff: place final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \
-	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-checks PYTHON=$(PYTHON) || status=1; \
-	exit $$status
-
-.PHONY: eco1-checks
-
-eco1-checks: eco1-views
-	status=0; \
-	for check in $(ECO1_OWN); do \
-	  echo "ECO 1: $$check"; \
-	  $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) $(ECO1_OWN_ARGS) || status=1; \
-	done; \
 	exit $$status
 
 clean:

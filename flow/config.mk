@@ -21,9 +21,13 @@ export ADDITIONAL_LIBS = $(MEMORY_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
+# The outline is that of release 1.1, which the top's floorplan and routing are built around.
+# The utilization figure is the specification's starting target, which the floorplan check
+# holds the synthesized cells to.
+export DIE_AREA              = 0 0 190.080 138.240
+export CORE_AREA             = 2.160 2.160 187.920 136.080
 export FLOORPLAN_UTILIZATION = 0.50
 export FLOORPLAN_ASPECT      = 1.4
-export FLOORPLAN_MARGIN      = 2.16
 export PRE_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_swap.tcl
 

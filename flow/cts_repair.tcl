@@ -187,13 +187,18 @@ set core_insertion [dict create]
 foreach scene {slow fast} {
   dict set core_insertion $scene [register_insertion core_clk $scene]
 }
+# The port net drives the tree's root and any clock gate that the builder left beside it; the
+# delay buffers go in front of all of them.
 set root_pins [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]
-if {[llength $root_pins] != 1} {
-  error "axi_clk port net has [llength $root_pins] loads, expected the tree's root alone"
+if {[llength $root_pins] == 0} {
+  error "axi_clk port net drives nothing"
 }
-set load [get_full_name $root_pins]
-set root [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $root_pins]]]
-lassign [$root getLocation] root_x root_y
+set loads [lmap pin $root_pins {get_full_name $pin}]
+set root [lindex [get_cells -of_objects $root_pins -filter "ref_name !~ ICG*"] 0]
+if {$root eq ""} {
+  error "axi_clk port net drives no tree buffer"
+}
+lassign [[[ord::get_db_block] findInst [get_full_name $root]] getLocation] root_x root_y
 set place [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
 set offsets [axi_offsets $core_insertion]
@@ -206,11 +211,11 @@ while {[tcl::mathfunc::max {*}$offsets] < 0} {
       break
     }
   }
-  set buffer [insert_buffer -buffer_cell $::env(AXI_CLOCK_DELAY_BUFFER) -load_pins [list $load] \
+  set buffer [insert_buffer -buffer_cell $::env(AXI_CLOCK_DELAY_BUFFER) -load_pins $loads \
     -buffer_name axi_clk_delay -net_name axi_clk_delay -location $place]
   set buffer_name [get_full_name $buffer]
   [[[[ord::get_db_block] findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
-  set load $buffer_name/A
+  set loads [list $buffer_name/A]
   incr delay_buffers
   estimate_parasitics -placement
   set new_offsets [axi_offsets $core_insertion]
@@ -222,15 +227,22 @@ estimate_parasitics -placement
 puts [format "cts axi_clk insertion: %d buffers, offset %.1f ps slow, %.1f ps fast" $delay_buffers {*}[axi_offsets $core_insertion]]
 clock_report cts_balance
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # SETUP AND HOLD
-# Setup is repaired first, so that hold buffers are counted alone.
+# Setup is repaired first, so that hold cells are counted alone.
 scene_slacks cts_before_repair
 repair_timing_helper -setup
-set buffers_before [expr {[cell_count BUF*] + [cell_count HB*]}]
-set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing_helper -hold
-set hold_buffers [expr {[cell_count BUF*] + [cell_count HB*] - $buffers_before}]
-puts "cts hold repair: $hold_buffers buffers added, [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells in all"
+detailed_placement
+estimate_parasitics -placement
+# Only misses are repaired here. The global routes move the clock arrivals by a few ps, and
+# the margin is added there, so a margin here would mostly pad ends that need nothing later.
+crossing_slacks cts_before_hold
+repair_hold cts 0
+crossing_slacks cts_after_hold
 
 detailed_placement
 check_placement -verbose

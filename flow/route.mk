@@ -1,6 +1,12 @@
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# REPAIR ON THE GLOBAL ROUTES
+export MEMORY_CLOCK_LEAD_MAX    = 47
+export MEMORY_CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
+export RECOVER_SETUP_MARGIN     = 20
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so both repairs find nothing. They are kept so that the

@@ -3,43 +3,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
 
-# CLOCK OF EACH SCAN FLOP
-# Walk back from the clock pin through clock gates and single-input cells to a port.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs $input
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 set flops [dict create core_clk {} axi_clk {}]
 foreach inst [$block getInsts] {
@@ -62,19 +26,6 @@ foreach inst [$block getInsts] {
 # half, and weaves across each half in bands of four rows, so it starts and ends near the
 # scan pins on the south edge.
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-proc weave {items band} {
-  set keyed {}
-  foreach item $items {
-    lassign $item inst x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
 proc order_strip {items band} {
   set by_x [lsort -integer -index 1 $items]
   set half [expr {[llength $by_x] / 2}]

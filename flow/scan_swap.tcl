@@ -53,3 +53,51 @@ if {[llength $without_twin] > 0} {
     puts "  $line"
   }
 }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of every gate that it infers low. Shift must reach every flop,
+# so each gate's test enable is driven by scan_en, as the gates of the RTL are.
+set joined 0
+set untied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old [$test_enable getNet]
+  if {$old eq $scan_enable} {
+    continue
+  }
+  if {$old ne "NULL"} {
+    $test_enable disconnect
+    lappend untied [$old getName]
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+
+# The floorplan gave each of those pins a tie cell of its own, which now drives nothing.
+set ties_removed 0
+foreach name [lsort -unique $untied] {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie [[lindex $iterms 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+puts "scan swap: $joined clock gate test enables joined to scan_en, $ties_removed tie cells removed"
+
+set gates_off_scan 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    incr gates_off_scan
+  }
+}
+if {$gates_off_scan > 0} {
+  utl::error FLW 942 "$gates_off_scan clock gates have a test enable other than scan_en"
+}

@@ -143,3 +143,61 @@ proc threshold_mix {stage} {
     [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
     [expr {100.0 * [dict get $flavours SL] / max($cells, 1)}]]
 }
+
+# HOLD REPAIR
+# The paths between the two clocks are repaired to CROSSING_HOLD_MARGIN more slack than the rest,
+# in both directions, so that the top may leave that offset between the clock pins. The extra
+# uncertainty is taken off again before anything is written. The library's hold cells are free
+# for this repair only, because other repairs would take them for ordinary buffers.
+proc repair_hold {stage margin} {
+  set crossing [expr {$::env(HOLD_UNCERTAINTY) + $::env(CROSSING_HOLD_MARGIN)}]
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $crossing
+  }
+  set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $hold_cells
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $hold_cells
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $::env(HOLD_UNCERTAINTY)
+  }
+  puts "$stage hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
+}
+
+# Worst slacks between the two clocks, which bound the offset that the top may leave between
+# the clock pins.
+proc crossing_slacks {stage} {
+  foreach scene {slow fast} {
+    foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+      set line [format "%s crossing: %-4s %-8s to %-8s" $stage $scene $launch $capture]
+      foreach {check delay} {setup max hold min} {
+        set worst {}
+        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                        -path_delay $delay -scenes $scene -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq {}} {
+          append line [format "  %s    none   " $check]
+        } else {
+          append line [format "  %s %7.1f ps" $check $worst]
+        }
+      }
+      puts $line
+    }
+  }
+}
+
+# Lead of a memory's clock pin over the mean of its bank-side input registers, in ps.
+proc memory_lead {memory scene} {
+  set registers [lmap pin [bank_input_clock_pins $memory] {rise_arrival $pin core_clk $scene}]
+  set registers [lsearch -all -inline -not -exact $registers ""]
+  set pin_arrival [rise_arrival $memory/rclk core_clk $scene]
+  if {$pin_arrival eq "" || [llength $registers] == 0} {
+    error "memory_lead: $memory has no rising core_clk edge at $scene"
+  }
+  expr {[mean $registers] - $pin_arrival}
+}

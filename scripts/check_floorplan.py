@@ -9,6 +9,9 @@ UTILIZATION_TOLERANCE = 0.025   # absolute, on the starting figure
 ASPECT_TOLERANCE = 0.02         # relative
 WIDTH_STEP = 1.728
 HEIGHT_STEP = 8.64
+# Outline of release 1.1, which every respin keeps so that the top's floorplan stands (um)
+DIE = (0.0, 0.0, 190.080, 138.240)
+CORE = (2.160, 2.160, 187.920, 136.080)
 RESERVE_OFFSET = 0.016
 RESERVE_PITCH = 0.192
 RESERVE_CLEARANCE = 0.048
@@ -196,8 +199,19 @@ def bank_of(name):
 def check_die(report, design, settings):
     x1, y1, x2, y2 = design.die
     width, height = x2 - x1, y2 - y1
+    ok = all(abs(a - b) < 0.0005 for a, b in zip(design.die, DIE))
+    report.line("die", ok, f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) um, "
+                           f"release outline ({DIE[0]:.3f}, {DIE[1]:.3f}) to ({DIE[2]:.3f}, {DIE[3]:.3f})")
+    core = core_box(design)
+    ok = all(abs(a - b) < 0.0005 for a, b in zip(core, CORE))
+    report.line("core", ok, "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um, ".format(*core)
+                            + "release core ({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*CORE))
+    config_outline = [float(v) for v in settings.get("DIE_AREA", "").split()] + \
+                     [float(v) for v in settings.get("CORE_AREA", "").split()]
+    ok = len(config_outline) == 8 and all(abs(a - b) < 0.0005 for a, b in zip(config_outline, DIE + CORE))
+    report.line("outline settings", ok, f"DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')}")
     aspect = float(settings.get("FLOORPLAN_ASPECT", "nan"))
-    ok = (x1, y1) == (0, 0) and abs(width / height / aspect - 1) <= ASPECT_TOLERANCE
+    ok = abs(width / height / aspect - 1) <= ASPECT_TOLERANCE
     report.line("aspect", ok, f"die {width:.3f} x {height:.3f} um, ratio {width / height:.3f} "
                           f"(target {aspect} +/- {ASPECT_TOLERANCE:.0%})")
     ok = near_multiple(width, WIDTH_STEP) and near_multiple(height, HEIGHT_STEP)
@@ -474,6 +488,23 @@ def check_scan(report, design, lef_pins, chains):
                 "; ".join(faults) or f"{chains} chains, lengths {' '.join(str(n) for n in lengths)}")
     report.line("scan flops", not plain_flops,
                 f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without a scan twin")
+
+    # Every clock gate opens in shift, by scan_en through buffers and inverter pairs
+    enable_nets, pending = set(), [(pin_net.get(("PIN", "scan_en")), False)]
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or (net, inverted) in enable_nets:
+            continue
+        enable_nets.add((net, inverted))
+        for component, pin in design.nets.get(net, []):
+            master = masters.get(component, "")
+            if re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+                pending.append((pin_net.get((component, "Y")), inverted != master.startswith("INV")))
+    gates = sorted(name for name, master in masters.items() if master.startswith("ICG"))
+    off_scan = [name for name in gates if (pin_net.get((name, "SE")), False) not in enable_nets]
+    report.line("clock gate test enables", gates and not off_scan,
+                f"{len(off_scan)} of {len(gates)} clock gates not enabled by scan_en"
+                + (f", first {off_scan[0]}" if off_scan else ""))
 
 
 def synthesized_masters(path):

@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "SDC"),
                         help="a corner's name and its functional SDC; its Liberty follows in --liberty")
     parser.add_argument("--liberty", type=Path, nargs="+", action="append", required=True)
+    parser.add_argument("--least-offset", type=float, default=0.0,
+                        help="fail unless the axi_clk pin may lag and lead core_clk by this much (ps) at every corner")
     args = parser.parse_args()
     if len(args.corner) != len(args.liberty):
         fail("each --corner needs one --liberty list")
@@ -91,6 +93,7 @@ def main():
         if not path.is_file():
             fail(f"{path} is missing")
 
+    short = []
     print("clock crossing: worst slack in ps, from the views' netlist, SPEF and functional SDC")
     print(f"{'corner':8}{'launch':10}{'capture':10}{'setup':>10}{'hold':>10}")
     for (corner, sdc), liberty in zip(args.corner, args.liberty):
@@ -103,6 +106,11 @@ def main():
         later = min(slacks[("core_clk", "axi_clk", "min")], slacks[("axi_clk", "core_clk", "max")])
         earlier = min(slacks[("core_clk", "axi_clk", "max")], slacks[("axi_clk", "core_clk", "min")])
         print(f"{corner:8}axi_clk pin may lag core_clk by {later:.1f} ps and lead it by {earlier:.1f} ps")
+        if min(later, earlier) < args.least_offset:
+            short.append(corner)
+    if short:
+        fail(f"the offset allowed at {', '.join(short)} is under {args.least_offset:.1f} ps")
+    print(f"clock crossing: PASS, at least {args.least_offset:.1f} ps each way at every corner")
 
 
 if __name__ == "__main__":

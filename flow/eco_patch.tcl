@@ -2,32 +2,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] stage_reports.tcl]
 
-# Worst slacks between the two clocks, which bound the offset that the top may leave between
-# the clock pins.
-proc crossing_slacks {stage} {
-  foreach scene {slow fast} {
-    foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
-      set line [format "%s crossing: %-4s %-8s to %-8s" $stage $scene $launch $capture]
-      foreach {check delay} {setup max hold min} {
-        set worst {}
-        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                        -path_delay $delay -scenes $scene -group_path_count 1] {
-          set slack [get_property $path slack]
-          if {$worst eq {} || $slack < $worst} {
-            set worst $slack
-          }
-        }
-        if {$worst eq {}} {
-          append line [format "  %s    none   " $check]
-        } else {
-          append line [format "  %s %7.1f ps" $check $worst]
-        }
-      }
-      puts $line
-    }
-  }
-}
-
 # RELEASED DATABASE
 read_db $::env(ECO_SOURCE)
 source [file join [file dirname [info script]] constraints.tcl]

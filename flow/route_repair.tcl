@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] stage_reports.tcl]
+
+# REPAIR ON THE GLOBAL ROUTES
+# The flow's own repair at this stage is skipped, because its hold repair can neither use the
+# hold cells nor keep the margin between the two clocks. Each step below is routed again
+# incrementally before the next is timed.
+proc route_changes {script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+scene_slacks grt_before_repair
+clock_report grt_before_repair
+
+# DESIGN RULES AND SETUP
+route_changes {
+  repair_design_helper
+  repair_timing_helper -setup
+}
+scene_slacks grt_setup
+
+# MEMORY CLOCK TRIM
+# The taps were chosen on the placement estimate, on which a long tap wire looks slower than it
+# is once routed, so a memory can come out further ahead of its registers than planned. On the
+# global routes, a memory that leads by more than MEMORY_CLOCK_LEAD_MAX gets a buffer in front
+# of its clock pins, placed beside the pins, in rounds until every lead is below that figure.
+set block [ord::get_db_block]
+for {set round 0} {$round < 3} {incr round} {
+  set over {}
+  foreach memory [memories] {
+    set lead [memory_lead $memory fast]
+    if {$lead > $::env(MEMORY_CLOCK_LEAD_MAX)} {
+      lappend over $memory
+      puts [format "grt memory clock trim: round %d, %-22s lead %.1f ps" $round $memory $lead]
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  route_changes {
+    foreach memory $over {
+      set pin [[$block findITerm $memory/rclk] getBBox]
+      set location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]]
+      set name memory_clock_trim_[string map {. _} [string range $memory 0 [expr {[string last . $memory] - 1}]]]
+      set buffer [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_TRIM_BUFFER) \
+        -load_pins [list $memory/rclk $memory/wclk] -buffer_name $name -net_name $name -location $location]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+}
+
+# AREA AND POWER RECOVERY
+# Cells on paths with slack to spare are sized down, and buffers that setup repair no longer
+# needs are taken out, while setup keeps RECOVER_SETUP_MARGIN at the slow corner for the
+# difference between the global routes and extraction.
+set cells_before [llength [$block getInsts]]
+route_changes {
+  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+}
+puts "grt recovery: [expr {$cells_before - [llength [$block getInsts]]}] cells fewer"
+scene_slacks grt_recovered
+
+# HOLD
+route_changes {
+  repair_hold grt $::env(HOLD_SLACK_MARGIN)
+}
+
+# GLOBAL ROUTE FIGURES
+scene_slacks grt
+crossing_slacks grt
+clock_report grt
+threshold_mix grt
