@@ -45,10 +45,10 @@ $(LAYOUT_MEMORY): scripts/memory_lib.py
 LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
 LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
-  flow/route_layers.tcl flow/route_report.tcl flow/final_report.tcl flow/eco.tcl
+  flow/scan_order.tcl flow/route_layers.tcl flow/route_repair.tcl flow/final_report.tcl flow/eco.tcl
 # The views scripts read only the final database, and the views rule names them itself, as
 # the ECO rules name the ECO's scripts.
-LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco1.tcl \
+LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl \
   $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(LAYOUT_SCRIPTS)
@@ -108,12 +108,12 @@ $(LAYOUT_PLACED): $(LAYOUT_INPUTS)
 cts: $(LAYOUT_CTS)
 
 $(LAYOUT_CTS): $(LAYOUT_PLACED) flow/backend.mk flow/cts.mk flow/constraints.tcl flow/stage_reports.tcl \
-               flow/cts_prepare.tcl flow/cts_repair.tcl
+               flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl
 	$(LAYOUT_BACKEND) do-4_1_cts do-4_cts
 
 route: $(LAYOUT_ROUTED)
 
-$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_report.tcl
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
 	$(LAYOUT_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The DEF is written before extraction, which drops the router's patches, and the GDS is
@@ -182,7 +182,7 @@ $(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds constraints/func.sdc con
 
 VIEWS_SCRIPTS = flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py scripts/check_views.py handoff/ldpc_dec_top.tcl
 
-$(VIEWS_DIR)/manifest.txt $(ECO1_VIEWS)/manifest.txt: $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_SCRIPTS)
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $(VIEWS_CONSTRAINTS)/func.sdc > $(VIEWS_OUT)/ldpc_dec_views.sdc

@@ -30,8 +30,16 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CLOCK GATING
+# Registers that share a load enable get a clock gate in place of their hold multiplexers. A set
+# of fewer than eight bits keeps its multiplexers: there a gate saves less area than it takes,
+# and each gate is one more sink for the clock tree. The gates are LVT, as the tree is. Their
+# test enable comes out tied low and is joined to scan_en after the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+
 # SYNTHESIS
 synthesize -stages $out/stages
+write_hints $out/stages
 
 # REPORTS
 report_results > $out/results.txt
