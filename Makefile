@@ -89,7 +89,14 @@ HOLD_CELL_LIMIT = 2120
 BREAKDOWN_NETLIST ?= $(LAYOUT_FINAL)/ldpc_dec.v
 BREAKDOWN_POWER ?= build/signoff/ldpc_dec/power/instances.tsv
 
-.PHONY: hold-cells breakdown
+.PHONY: hold-cells breakdown memory-leads
+
+# Every memory's clock lead over its bank-side input registers at FF, from the layout's final
+# report on its own extraction.
+MEMORY_LEAD_WINDOW = 30 50
+
+memory-leads:
+	$(PYTHON) scripts/memory_leads.py $(LAYOUT_DIR)/orfs/logs/asap7/ldpc_dec/base/6_report.log --window $(MEMORY_LEAD_WINDOW)
 
 hold-cells:
 	$(PYTHON) scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
@@ -119,7 +126,7 @@ power-sources-check:
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
 # runs the placement checks and writes the placed DEF that the floorplan check reads.
-SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells memory-leads
 SIGNOFF_ARGS ?=
 
 signoff: place final views

@@ -20,7 +20,7 @@ export SETUP_SLACK_MARGIN   = 0
 export HOLD_SLACK_MARGIN    = 5
 export HOLD_UNCERTAINTY     = 8
 export CROSSING_HOLD_MARGIN = 32
-export HOLD_CELLS           = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_CELLS           = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # STAGES
 include $(dir $(DESIGN_CONFIG))cts.mk

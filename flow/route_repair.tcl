@@ -23,6 +23,49 @@ route_changes {
 }
 scene_slacks grt_setup
 
+# MEMORY CLOCK TAPS
+# The tree stage chose each tap on the placement estimate, on which a long tap wire looks slower
+# than it is once routed, and on which the wire it adds to a tree net hardly delays the
+# registers below that net. Here each tap is chosen again from the same nets and places, timed
+# on incremental global routes. A late pin counts three times in the score, since a pin that
+# comes out early is trimmed below and a late one can't be.
+source [file join [file dirname [info script]] memory_taps.tcl]
+set ::tap_estimate {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+global_route -start_incremental
+foreach memory [memories] {
+  choose_tap $memory [memory_tap $memory] [tap_target $memory $::env(MEMORY_CLOCK_LEAD)] 3.0
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+scene_slacks grt_taps
+
+# A memory that still lags its target gets the strongest clock buffer that brings its pins
+# earlier, since its tap wire is long.
+foreach memory [memories] {
+  set best_lead [memory_lead $memory fast]
+  if {$best_lead >= $::env(MEMORY_CLOCK_LEAD_MIN)} {
+    continue
+  }
+  set tap [memory_tap $memory]
+  set best_master [[$tap getMaster] getName]
+  set first_master $best_master
+  foreach master $::env(MEMORY_CLOCK_STRONG_BUFFERS) {
+    route_changes {
+      replace_cell [$tap getName] $master
+    }
+    set lead [memory_lead $memory fast]
+    if {$lead > $best_lead} {
+      set best_lead $lead
+      set best_master $master
+    }
+  }
+  route_changes {
+    replace_cell [$tap getName] $best_master
+  }
+  puts [format "grt memory clock: %-22s tap %s, now %s, lead %.1f ps" $memory $first_master $best_master $best_lead]
+}
+
 # MEMORY CLOCK TRIM
 # The taps were chosen on the placement estimate, on which a long tap wire looks slower than it
 # is once routed, so a memory can come out further ahead of its registers than planned. On the
@@ -52,6 +95,15 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
+
+# SCAN ORDER ON THE GLOBAL ROUTES
+# The routes move some branches of the tree by up to 20 ps against the placement estimate on
+# which the chains were ordered, so the chains are ordered again on the routed arrivals. Hold
+# cells that the tree stage put on shift paths alone go with their old connections.
+route_changes {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
+scene_slacks grt_scan
 
 # AREA AND POWER RECOVERY
 # Cells on paths with slack to spare are sized down, and buffers that setup repair no longer

@@ -148,17 +148,22 @@ proc threshold_mix {stage} {
 # The paths between the two clocks are repaired to CROSSING_HOLD_MARGIN more slack than the rest,
 # in both directions, so that the top may leave that offset between the clock pins. The extra
 # uncertainty is taken off again before anything is written. The library's hold cells are free
-# for this repair only, because other repairs would take them for ordinary buffers.
+# for this repair only, because other repairs would take them for ordinary buffers, and the
+# ordinary buffers are barred during it: the repair takes the smallest cell that closes a
+# step, and with BUFx2 at hand it strung several where one HB3 or HB4 does.
 proc repair_hold {stage margin} {
   set crossing [expr {$::env(HOLD_UNCERTAINTY) + $::env(CROSSING_HOLD_MARGIN)}]
   foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
     set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $crossing
   }
   set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+  set buffers [get_lib_cells -filter "dont_use == 0" BUF*]
+  set_dont_use $buffers
   unset_dont_use $hold_cells
   set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_timing -hold -hold_margin $margin -verbose
   set_dont_use $hold_cells
+  unset_dont_use $buffers
   foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
     set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $::env(HOLD_UNCERTAINTY)
   }
