@@ -45,7 +45,7 @@ $(LAYOUT_MEMORY): scripts/memory_lib.py
 LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
 LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
-  flow/scan_order.tcl flow/route_layers.tcl flow/route_repair.tcl flow/final_report.tcl flow/eco.tcl
+  flow/scan_order.tcl flow/memory_taps.tcl flow/route_layers.tcl flow/route_repair.tcl flow/final_report.tcl flow/eco.tcl
 # The views scripts read only the final database, and the views rule names them itself, as
 # the ECO rules name the ECO's scripts.
 LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl \
@@ -108,12 +108,12 @@ $(LAYOUT_PLACED): $(LAYOUT_INPUTS)
 cts: $(LAYOUT_CTS)
 
 $(LAYOUT_CTS): $(LAYOUT_PLACED) flow/backend.mk flow/cts.mk flow/constraints.tcl flow/stage_reports.tcl \
-               flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl
+               flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/memory_taps.tcl
 	$(LAYOUT_BACKEND) do-4_1_cts do-4_cts
 
 route: $(LAYOUT_ROUTED)
 
-$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl flow/memory_taps.tcl
 	$(LAYOUT_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The DEF is written before extraction, which drops the router's patches, and the GDS is
