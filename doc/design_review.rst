@@ -10,7 +10,10 @@ review of the landed layout, scripts, tests and documents of commit 5a7b723. Eve
 the specification carries the fixes. Rows 25 to 28 come from a review of commit 0690049, release
 1.0. Rows 29 to 34 are the hazards of ECO 1, which adds the failed-frame interrupt and counter
 (doc/interface.rst, revision 1.1), each with the test or run that covers it. The tests of rows 29 to
-33 are runs of the ECO's patched testbench (``eco/tb.patch``) on the patched RTL.
+33 are runs of the testbench of release 1.1, which ECO 1 patched and which is now the locked
+testbench, on the RTL of release 1.1. Rows 35 to 38 come from a review of the release 1.2 plan, a
+respin of the 1.1 function with power and area recovered, and rows 39 to 44 are the hazards of that
+respin.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -326,6 +329,92 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - Sign-off of ECO 1 (timing, crossings, equivalence, frozen) and ``make eco1-checks`` (scan
        shift through every chain), runs/2026-12-22-release-1.1.rst.
      - Passes in release 1.1 (ec9ebfb).
+
+   * - 35
+     - The floorplan sized the die from the synthesized area at 50%, which gives 1.1's die only for
+       7,943 to 8,564 um2 of cells. Clock gating removes some 210 to 330 um2, so the die could step
+       down to 184.896 x 129.600 um, pass the floorplan check, and change the abstract.
+     - high
+     - The die and core are set in the flow at 1.1's figures, and the floorplan check holds them
+       exactly (seen to fail on a 184.896 x 129.600 um die). The starting utilization (48.2%) is
+       reported against the 50% +/- 2.5% band.
+     - ``make floorplan-check`` on the first 1.2 placement; the abstract's checksum against 1.1's,
+       runs/2026-12-22-release-1.2.rst
+     - Passes in release 1.2 (7e1570f).
+   * - 36
+     - The 25 ps offset between the clock pins came from ECO 1's hold repair, which leaves the main
+       line. Without a crossing margin in the main repair, the FF core-to-axi hold falls back
+       toward 1.0's +7.8 ps.
+     - high
+     - The main flow's hold repair, after the tree and on the global routes, gives the paths between
+       the two clocks 32 ps more hold uncertainty in both directions and takes it off before writing.
+     - Sign-off's slacks between the clocks and ``make clock-crossing`` (fails under 25 ps each
+       way, seen to fail on the 1.0 views) on the routed 1.2 layout
+     - Passes in release 1.2 (7e1570f).
+   * - 37
+     - An IR target of 1.0% per rail is looser than 1.1's 0.88% and 0.95%. A block at 7.00 mV with
+       the top's 14.36 mV makes 21.36 mV, over 3% of 0.7 V.
+     - medium
+     - Each rail at most its 1.1 figure (VDD 6.16 mV, VSS 6.645 mV); sign-off's goal holds the larger.
+     - Sign-off's IR figures per rail on 1.2
+     - Passes in release 1.2 (7e1570f).
+   * - 38
+     - With the lock on the 1.1 sources, a checkout of ec9ebfb beside the new lock fails the lock
+       check on ``axil_regs.sv`` and the testbench, and can't repeat its verdicts.
+     - medium
+     - Releases 1.0 and 1.1 are rebuilt from a clean checkout of ec9ebfb in a folder with no shared
+       lock beside it. The rebuild is held to the recorded verdicts and the views' checksums.
+     - The rebuild of ec9ebfb in runs/2026-12-22-release-1.2.rst: both manifests and every row of
+       runs/signoff.csv repeated
+     - Passes.
+   * - 39
+     - An inferred clock gate leaves synthesis with its test enable tied low, so shift would stop at
+       its 7 or 8 flops.
+     - high
+     - The flow joins every gate's test enable to scan_en after the floorplan and removes the tie
+       cells left driving nothing; the floorplan check follows scan_en to all 310 gates.
+     - ``make floorplan-check``; ``make scan-shift`` through all 8 chains of the final netlist
+     - Passes in release 1.2 (7e1570f).
+   * - 40
+     - Clock gates move registers from multiplexed enables to gated clocks, which sign-off's
+       equivalence must follow, and change the activity that power is judged on.
+     - medium
+     - Synthesis writes the gating hints; eqcheck takes gates as enables. Sign-off's gate-level
+       workload gives the gated clocks' activity.
+     - ``make equiv`` and ``make equiv-placed`` (CI); sign-off equiv, rtl, gatesim and power
+     - Passes in release 1.2 (7e1570f).
+   * - 41
+     - Chains are stitched again after the tree and on the routes, so the placed chains that the
+       floorplan check reads are not the final ones.
+     - medium
+     - The restitch keeps each chain's strip of flops, so lengths stay balanced, and reconnects the
+       scan-out gate to the new last flop.
+     - ``make scan-shift`` on the final netlist, all 8 chains
+     - Passes in release 1.2 (7e1570f).
+   * - 42
+     - Memory taps moved on the routes change the memories' clocks after the tree stage's hold
+       repair, and the routes' estimate may still differ from extraction.
+     - medium
+     - The route stage repairs hold after the taps settle; the leads are read again on the router's
+       extraction.
+     - ``make memory-leads`` (30 to 50 ps at FF); sign-off hold at FF in both modes
+     - Passes in release 1.2 (7e1570f).
+   * - 43
+     - Gated branches and the new taps could move each clock's insertion, which the top's tree is
+       balanced against.
+     - medium
+     - Sign-off goals hold each clock's insertion at SS and FF within 25 ps of 1.1's.
+     - Sign-off goals on 1.2
+     - Passes in release 1.2 (7e1570f).
+   * - 44
+     - The crossing margin is applied as extra inter-clock uncertainty in the repair session; left
+       in place, it would reach the written SDC and the views.
+     - low
+     - The uncertainty is set back to 8 ps right after each repair, before the stage writes.
+     - The SDC that the tree and route stages write (``4_cts.sdc``, ``5_1_grt.sdc``), read on the
+       layout of run J: every hold uncertainty is 8 ps, the inter-clock ones included. The views'
+       SDCs are written from ``constraints/`` in sessions of their own.
+     - Passes (run J of runs/2026-12-22-respin-layouts.rst).
 
 Tests and runs
 ==============

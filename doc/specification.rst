@@ -566,6 +566,15 @@ scan flops after the floorplan and stitches the chains after global placement (s
 clock gates (``clk_gate`` around ``ICGx1_ASAP7_75t_R``) take scan_en as their test enable. The VN
 and presort stage registers and the CNU input registers are clock gated.
 
+From release 1.2, synthesis also gates every set of eight or more registers that share a load
+enable, with ``ICGx1_ASAP7_75t_L`` in place of the hold multiplexers: 300 gates for 2,282 flops,
+most of them the write-back lanes' extrinsic words, the output row buffer, the bubble check's rows
+and the LLR generator's candidates. Sets of fewer than eight bits keep their multiplexers, because
+there a gate saves less area than it takes and adds a sink to the tree. The gates leave synthesis
+with the test enable tied low, and the flow joins every one to scan_en after the floorplan, so that
+shift reaches every flop. The floorplan check follows scan_en through buffers and inverter pairs
+to the test enable of all 310 gates. Equivalence takes the gates as enables of their registers.
+
 Placement and routing read the functional constraints with scan_en left free
 (``constraints/layout.sdc``). Held at 0, the scan_en buffer tree would carry no slew, and repair would
 never size it for its 12,249 scan enable pins. Every path from scan_en gets four periods there, because
@@ -581,10 +590,19 @@ every input in both conditions (see the run record Hold at the inputs without a 
 Floorplan
 =========
 
-The floorplan script adds the cell area of the synthesized netlist to that of the memories, divides
-by the 50% starting utilization, and takes the die whose core comes closest to that area among the
-sizes within 2% of 1.4:1. The width steps by 1.728 um and the height by 8.64 um (see `Main sizes`_),
-and the core is inset 2.16 um on every side. The long edges face north and south.
+The outline is fixed in the flow settings at the die and core of releases 1.0 and 1.1, so that a
+respin keeps the abstract that the top is built around. The floorplan check holds the die and the
+core to exactly these figures, and the starting utilization (standard cells of the synthesized
+netlist and the memories over the core) to 50% +/- 2.5%. That band assumed a die sized from the
+synthesized area at 50%. With the outline fixed, it bounds how far synthesis may move the cell area
+(between about 7,880 and 9,120 um2 of standard cells) before the outline no longer fits the
+specification's starting utilization. Release 1.2 starts at 48.2% (1.1: 49.1%), lower because clock
+gating removed 2,282 hold multiplexers.
+
+Releases 1.0 and 1.1 took the die from the synthesized area: the cell area of the netlist plus the
+memories, divided by the 50% starting utilization, and the die whose core came closest to that area
+among the sizes within 2% of 1.4:1. The width steps by 1.728 um and the height by 8.64 um (see
+`Main sizes`_), and the core is inset 2.16 um on every side. The long edges face north and south.
 
 The first placement gave the following floorplan.
 
@@ -634,6 +652,16 @@ the register tree and be tapped about 40 ps ahead of their bank-side input regis
 macro hold at the fast corner is then met with few buffers, and the read path, which has the most
 slack, pays for it.
 
+Each tap is a BUFx12 of its own, fed from one of the four tree nets above the leaf that clocks most
+of the bank's registers, and placed beside that net's driver, halfway or beside the memory. Release
+1.1 chose the taps at the tree on the placement estimate, which times a long tap wire at M5's
+resistance, and its routed leads spread from 10.8 to 71.3 ps at FF. From release 1.2 the route stage
+chooses every tap again on incremental global routes, where the delay that a tap wire adds to the
+registers below its tree net is seen as routed, and counts a late pin three times, because an early
+one can be trimmed. A tap still under 32 ps then gets a BUFx16f or BUFx24, and a memory over 47 ps
+gets a BUFx2 in front of its pins. Every lead at FF must lie within 30 to 50 ps on the router's
+extraction (``make memory-leads``).
+
 Pins
 ----
 
@@ -664,6 +692,15 @@ vertical strips, one chain each, and the axi_clk flops form chain 7. A chain run
 half of its strip and back south down the east half, in bands of four rows, so it starts and ends
 near the scan pins. The tie cell of each scan_out goes, and the last flop drives the port through an
 AND with scan_en, which holds the port low in functional mode as the RTL does, and a buffer.
+
+From release 1.2 the chains keep their strips but are stitched again twice, after the clock tree and
+on the global routes, in order of clock arrival at the fast corner. A chain runs through its strip
+in passes, each pass weaving the whole strip north or south in turn: the first pass takes the latest
+flops and each further pass the next 4 ps of arrival. A shift then enters a flop clocked at most
+4 ps later than the one before it, and a step from one pass to the next goes to an earlier clock.
+Shift paths need hold delay only where that order leaves too little of the launching flop's
+clock-to-output, about 15 ps after uncertainty and on-chip variation. In release 1.1, whose chains
+ran by location alone, 2,558 of the 4,245 hold cells stood on scan inputs.
 
 ==========  ==========  ==========
 chains      clock       flops
