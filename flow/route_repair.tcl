@@ -66,12 +66,48 @@ foreach memory [memories] {
   puts [format "grt memory clock: %-22s tap %s, now %s, lead %.1f ps" $memory $first_master $best_master $best_lead]
 }
 
+# TAPS OFF THE TREE BUFFERS' RAILS
+# A tap buffer is among the strongest currents of the block. One that the choice above left on
+# the rows beside a tree buffer shared a supply rail with it, and gave the first layout of release
+# 1.2 its worst VDD drop (6.56 mV, 0.65 mV over the area around it). Such a tap is moved
+# MEMORY_CLOCK_RAIL_OFFSET rows further from the tree buffer, which changes its lead by well
+# under a ps. Eight rows left the tap itself the worst point at 6.18 mV; sixteen take it off
+# the tree buffer's rails and into rows where the grid drops less.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set apart [expr {$::env(MEMORY_CLOCK_RAIL_OFFSET) * $row_height}]
+set strong_clock_cells {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+      && [regexp {^BUFx(8|1[0-9]|2[0-9])} [[$inst getMaster] getName]]} {
+    lappend strong_clock_cells $inst
+  }
+}
+route_changes {
+  foreach memory [memories] {
+    set tap [memory_tap $memory]
+    lassign [$tap getLocation] tap_x tap_y
+    foreach other $strong_clock_cells {
+      if {$other eq $tap} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      if {abs($y - $tap_y) <= $row_height && abs($x - $tap_x) < [ord::microns_to_dbu 3.0]} {
+        set step [expr {$tap_y >= $y ? $apart : -$apart}]
+        $tap setLocation $tap_x [expr {$tap_y + $step}]
+        puts "grt memory clock: [$tap getName] moved [expr {$step / $row_height}] rows from [$other getName]"
+        break
+      }
+    }
+  }
+}
+
 # MEMORY CLOCK TRIM
 # The taps were chosen on the placement estimate, on which a long tap wire looks slower than it
 # is once routed, so a memory can come out further ahead of its registers than planned. On the
 # global routes, a memory that leads by more than MEMORY_CLOCK_LEAD_MAX gets a buffer in front
 # of its clock pins, placed beside the pins, in rounds until every lead is below that figure.
-set block [ord::get_db_block]
 for {set round 0} {$round < 3} {incr round} {
   set over {}
   foreach memory [memories] {
