@@ -339,8 +339,8 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        exactly (seen to fail on a 184.896 x 129.600 um die). The starting utilization (48.2%) is
        reported against the 50% +/- 2.5% band.
      - ``make floorplan-check`` on the first 1.2 placement; the abstract's checksum against 1.1's,
-       runs/2026-12-22-release-1.2.rst
-     - Passes in release 1.2 (7e1570f).
+       runs/2026-12-23-release-1.2.rst
+     - Passes in release 1.2 (1e66450).
    * - 36
      - The 25 ps offset between the clock pins came from ECO 1's hold repair, which leaves the main
        line. Without a crossing margin in the main repair, the FF core-to-axi hold falls back
@@ -350,21 +350,22 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        the two clocks 32 ps more hold uncertainty in both directions and takes it off before writing.
      - Sign-off's slacks between the clocks and ``make clock-crossing`` (fails under 25 ps each
        way, seen to fail on the 1.0 views) on the routed 1.2 layout
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 37
      - An IR target of 1.0% per rail is looser than 1.1's 0.88% and 0.95%. A block at 7.00 mV with
        the top's 14.36 mV makes 21.36 mV, over 3% of 0.7 V.
      - medium
      - Each rail at most its 1.1 figure (VDD 6.16 mV, VSS 6.645 mV); sign-off's goal holds the larger.
      - Sign-off's IR figures per rail on 1.2
-     - Passes in release 1.2 (7e1570f).
+     - VSS 6.04 mV passes; VDD 6.17 mV is 0.01 mV over, open in ``signoff/pending`` after three
+       placements of the memory tap at its worst point (runs/2026-12-23-release-1.2.rst).
    * - 38
      - With the lock on the 1.1 sources, a checkout of ec9ebfb beside the new lock fails the lock
        check on ``axil_regs.sv`` and the testbench, and can't repeat its verdicts.
      - medium
      - Releases 1.0 and 1.1 are rebuilt from a clean checkout of ec9ebfb in a folder with no shared
        lock beside it. The rebuild is held to the recorded verdicts and the views' checksums.
-     - The rebuild of ec9ebfb in runs/2026-12-22-release-1.2.rst: both manifests and every row of
+     - The rebuild of ec9ebfb in runs/2026-12-23-release-1.2.rst: both manifests and every row of
        runs/signoff.csv repeated
      - Passes.
    * - 39
@@ -374,7 +375,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - The flow joins every gate's test enable to scan_en after the floorplan and removes the tie
        cells left driving nothing; the floorplan check follows scan_en to all 310 gates.
      - ``make floorplan-check``; ``make scan-shift`` through all 8 chains of the final netlist
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 40
      - Clock gates move registers from multiplexed enables to gated clocks, which sign-off's
        equivalence must follow, and change the activity that power is judged on.
@@ -382,7 +383,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - Synthesis writes the gating hints; eqcheck takes gates as enables. Sign-off's gate-level
        workload gives the gated clocks' activity.
      - ``make equiv`` and ``make equiv-placed`` (CI); sign-off equiv, rtl, gatesim and power
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 41
      - Chains are stitched again after the tree and on the routes, so the placed chains that the
        floorplan check reads are not the final ones.
@@ -390,7 +391,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - The restitch keeps each chain's strip of flops, so lengths stay balanced, and reconnects the
        scan-out gate to the new last flop.
      - ``make scan-shift`` on the final netlist, all 8 chains
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 42
      - Memory taps moved on the routes change the memories' clocks after the tree stage's hold
        repair, and the routes' estimate may still differ from extraction.
@@ -398,14 +399,14 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - The route stage repairs hold after the taps settle; the leads are read again on the router's
        extraction.
      - ``make memory-leads`` (30 to 50 ps at FF); sign-off hold at FF in both modes
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 43
      - Gated branches and the new taps could move each clock's insertion, which the top's tree is
        balanced against.
      - medium
      - Sign-off goals hold each clock's insertion at SS and FF within 25 ps of 1.1's.
      - Sign-off goals on 1.2
-     - Passes in release 1.2 (7e1570f).
+     - Passes in release 1.2 (1e66450).
    * - 44
      - The crossing margin is applied as extra inter-clock uncertainty in the repair session; left
        in place, it would reach the written SDC and the views.

@@ -12,15 +12,15 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
 ``interface.rst``.
 
-The current release is 1.1. It is ECO 1 on the routed database of release 1.0, which adds the
-failed-frame interrupt and counter (``interface.rst``, revision 1.1) and widens the offset allowed
-between the two clock pins. Its ports, pins, outline, M7 reserve and abstract are those of release
-1.0, so a top floorplanned and routed for 1.0 takes 1.1 without change. Figures of 1.1 come from
-``make signoff`` and ``signoff run --release`` on one clean checkout of commit ec9ebfb, recorded in
-``runs/2026-12-22-release-1.1.rst``. Figures that name 1.0, or no release, come from the release 1.0
-run of commit 9ec915b (``runs/2026-12-21-release-1.0.rst``); the 1.1 run rebuilt that layout byte
-for byte. "Sign-off" names the ``signoff`` tool's run, and "the views" the files that ``make views``
-(1.0) or ``make eco1-views`` (1.1) wrote in it.
+The current release is 1.2, a respin of the release 1.1 function from the same sources. Its ports,
+pins, outline, M7 reserve and abstract are those of 1.1 and 1.0, byte for byte, so a top floorplanned
+and routed for 1.1 takes 1.2 with the new timing models and nothing else changed. Inside, 1.2 has
+clock gates on 2,282 flops, new scan chain orders, fewer hold cells and new memory clock taps, and
+draws less power. Figures of 1.2 come from ``make signoff`` and ``signoff run --release`` on one
+clean checkout of commit 1e66450, recorded in ``runs/2026-12-23-release-1.2.rst``. Figures that
+name 1.1 come from the release 1.1 run of commit ec9ebfb (``runs/2026-12-22-release-1.1.rst``), and
+those that name 1.0 from ``runs/2026-12-21-release-1.0.rst``. "Sign-off" names the ``signoff``
+tool's run, and "the views" the files that ``make views`` wrote in it.
 
 Instantiation
 =============
@@ -61,6 +61,9 @@ arrival at the registers that meet the ports, from the clock pin, at each corner
 ===============  ==========  ==========  ==========
 clock            SS          TT          FF
 ===============  ==========  ==========  ==========
+core_clk, 1.2    253.7 ps    184.7 ps    146.9 ps
+axi_clk, 1.2     270.5 ps    198.6 ps    156.3 ps
+offset, 1.2      +16.8 ps    +13.9 ps    +9.4 ps
 core_clk, 1.1    251.0 ps    183.4 ps    146.8 ps
 axi_clk, 1.1     264.6 ps    195.5 ps    154.5 ps
 offset, 1.1      +13.7 ps    +12.1 ps    +7.7 ps
@@ -69,11 +72,10 @@ axi_clk, 1.0     262.3 ps    193.8 ps    153.1 ps
 offset, 1.0      +11.2 ps    +10.3 ps    +6.3 ps
 ===============  ==========  ==========  ==========
 
-The offset is axi_clk's arrival less core_clk's. The 34 flops that ECO 1 adds sit on axi_clk leaf
-nets, which makes axi_clk 1.4 to 2.3 ps later than in 1.0. The project's own clock report (``final clock
-insertion`` in the layout log, the mean over all registers of each clock on the router's
-extraction) gives core_clk 283.6 ps and axi_clk 281.1 ps at SS (offset -2.5 ps), and 164.3 ps and
-163.4 ps at FF (offset -0.9 ps). It is made at the two corners of the layout flow only, for release 1.0.
+The offset is axi_clk's arrival less core_clk's. Release 1.2 keeps each clock within 25 ps of its
+1.1 insertion at SS and FF, so a top whose tree was balanced for 1.1 stays balanced; sign-off's goals
+hold these bounds. The project's own clock report (``final clock insertion`` in the layout log, the
+mean over all registers of each clock on the router's extraction) gives core_clk 287.2 ps and axi_clk 291.6 ps at SS (offset +4.3 ps), and 164.1 ps and 167.5 ps at FF (offset +3.4 ps) for 1.2.
 
 The timing models carry these insertion delays in their arcs, so a top timed with them sees the
 ports' true timing wherever its tree ends. For balanced interfaces, the top's tree should reach the
@@ -88,39 +90,38 @@ Offset allowed at the clock pins
 A skew between the two clock pins moves every path between the two clocks. A later axi_clk pin
 takes hold margin from the core-to-axi paths; an earlier one takes hold margin from the axi-to-core
 paths. ``make clock-crossing`` reads the views' netlist, SPEF and functional SDC in OpenSTA at each
-corner. For release 1.1:
+corner, and fails if either way allows less than 25 ps. For release 1.2:
 
 =======  =========  =========  ==========  ==========
 corner   launch     capture    setup       hold
 =======  =========  =========  ==========  ==========
-SS       core_clk   axi_clk    249.0 ps    98.6 ps
-SS       axi_clk    core_clk   693.7 ps    119.5 ps
-FF       core_clk   axi_clk    686.1 ps    48.9 ps
-FF       axi_clk    core_clk   887.5 ps    53.0 ps
+SS       core_clk   axi_clk    454.3 ps    90.1 ps
+SS       axi_clk    core_clk   631.9 ps    172.1 ps
+FF       core_clk   axi_clk    764.1 ps    44.0 ps
+FF       axi_clk    core_clk   864.2 ps    71.3 ps
 =======  =========  =========  ==========  ==========
 
-Sign-off's own worst hold slacks between the clocks in 1.1 are +42.7 ps (core to axi) and
-+55.9 ps (axi to core) at FF, and +84.8 ps and +123.8 ps at SS. The tighter of the two readings
-bounds the offset:
+Sign-off's own worst hold slacks between the clocks in 1.2 are +37.6 ps (core to axi) and +74.6 ps (axi to core) at FF, and +76.0 ps and +179.7 ps at SS. The tighter of the two
+readings bounds the offset:
 
 =======  ==========================  ===========================
 corner   axi_clk pin may lag by      axi_clk pin may lead by
 =======  ==========================  ===========================
-FF       42 ps (sign-off hold)       53 ps (views hold)
-SS       84 ps (sign-off hold)       119 ps (views hold)
+FF       37 ps (sign-off hold)       71 ps (views hold)
+SS       76 ps (sign-off hold)       172 ps (views hold)
 =======  ==========================  ===========================
 
-The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, which leaves at least
-17 ps at FF for the difference between the block alone and flat timing at the top. Release 1.0
-allowed only 7 ps of lag and 42 ps of lead at FF, set by its worst hold path (+7.8 ps, core_clk to
-axi_clk). ECO 1 added hold delay at the 36 core-to-axi endpoints that had less than 32 ps at FF
-and left the clock trees as they were (``runs/2026-12-22-eco1.rst``).
+The top must keep the axi_clk pin within 25 ps of the core_clk pin each way. Release 1.1 allowed
+42 ps of lag and 53 ps of lead at FF, from ECO 1's hold repair. Release 1.2 gets its offset from
+the main flow: its hold repair, after the tree and on the global routes, gives the paths between
+the two clocks 32 ps more hold uncertainty in both directions and takes it off before anything is
+written. Release 1.0 allowed only 7 ps of lag at FF.
 
 Clock pins
 ----------
 
 Each clock pin was closed with a ``BUFx4_ASAP7_75t_R`` driving it. Sign-off's worst clock slew at
-a register clock pin is 27.2 ps at TT, against the limit of 60 ps, with that driver. A slower edge at
+a register clock pin is 31.2 ps at TT in 1.2 (1.1: 27.2 ps), against the limit of 60 ps, with that driver. A slower edge at
 the pin adds to the first stage of the tree.
 
 Resets
@@ -230,23 +231,28 @@ top shape touches a strap elsewhere.
 Sign-off's static drop analysis feeds each rail at exactly these strap ends (1,936 points a rail),
 at the workload's power:
 
-========  =========  ==========  ============  =====================
-rail      drop       of 0.7 V    block share   share left for the top
-========  =========  ==========  ============  =====================
-VDD       6.16 mV    0.88%       3% (21 mV)    2.12% (14.84 mV)
-VSS       6.64 mV    0.95%       3% (21 mV)    2.05% (14.36 mV)
-========  =========  ==========  ============  =====================
+========  =========  ==========  ============  ======================  ======================
+rail      drop       of 0.7 V    block share   share left for the top  1.1
+========  =========  ==========  ============  ======================  ======================
+VDD       6.17 mV    0.88%       3% (21 mV)    2.12% (14.83 mV)        6.16 mV, 14.84 mV left
+VSS       6.04 mV    0.86%       3% (21 mV)    2.14% (14.96 mV)        6.64 mV, 14.36 mV left
+========  =========  ==========  ============  ======================  ======================
 
 The drop is measured from the strap ends to the cells. The drops of the levels add, so if the chip
-is held to 3% of the supply overall, the top's grid may drop at most 2.05% (14.36 mV, set by VSS)
-from its bumps to the block's strap ends, at the block's current. The block's power is 45.5 mW at
-TT over the workload, so each rail carries about 65 mA, spread over 968 straps of each rail.
+is held to 3% of the supply overall, the top's grid may drop at most 2.12% (14.83 mV, set by VDD) from its bumps to
+the block's strap ends, at the block's current. The block's power is 44.3 mW at TT over the
+workload, so each rail carries about 63 mA, spread over 968 straps of each rail.
+
+The release 1.1 notes gave the top 2.05% (14.36 mV), set by its VSS rail. Release 1.2 drops less on
+VSS and 0.01 mV more on VDD, so that share still holds on both rails, but the VDD share that the 1.1
+notes listed shrinks from 14.84 to 14.83 mV.
+
 
 Scan
 ====
 
-The block has 8 scan chains of ``SDFH`` flops, 12,283 flops in all in release 1.1 (12,249 in 1.0,
-and chain 7 one of 151). Chains 0 to 6 shift on core_clk
+The block has 8 scan chains of ``SDFH`` flops, 12,283 flops in all in releases 1.2 and 1.1 (12,249 in
+1.0, and chain 7 one of 151). Chains 0 to 6 shift on core_clk
 and chain 7 on axi_clk, so no chain crosses a clock. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
@@ -266,8 +272,11 @@ chain   clock       flops   output
 The ASAP7 scan flop has only an inverted output, so every flop inverts the data that it passes on,
 and a few scan paths also pass through an inverter (0 to 16 in a chain). The last column is the
 parity of all inversions along the chain, flops and inverters together, as the release run's scan
-shift check traced it in the netlist and measured it in a simulation of the final netlist. The chains are stitched anew at every placement, so the lengths and
-the parity belong to the delivered netlist and are rechecked with it.
+shift check traced it in the netlist and measured it in a simulation of the final netlist. The
+chains are stitched anew at every placement, and from release 1.2 again after the clock tree and on
+the global routes, in order of clock arrival, so the order, the lengths and the parity belong to the
+delivered netlist and are rechecked with it. The 300 clock gates that synthesis adds in 1.2 take
+scan_en as their test enable, like the 10 of the RTL, so every gate is open in shift.
 
 * Shift runs both clocks at 100 MHz (the shift mode's constraints). The longest chain sets a load or
   an unload at 1,729 cycles, 17.29 us.
@@ -281,18 +290,17 @@ the parity belong to the delivered netlist and are rechecked with it.
 Hand-off views
 ==============
 
-``make views`` builds the views of release 1.0 from its final database into ``build/layout/views/``,
-and ``make eco1-views`` those of release 1.1 from the ECO's database into ``build/eco1/layout/views/``,
-by the same recipe and checks. Each folder has a ``manifest.txt`` of the files' SHA-256 checksums.
-The abstract of 1.1 is byte-identical to that of 1.0, and ``make eco1-checks`` holds its pin map to
-``pin_map.rst``. The Liberty, netlist, SPEF and SDC files of 1.1 are new. The views are build results and are not kept in the
-repository; the release record lists the checksums of the released set. The layout flow is
-repeatable at its fixed thread count, and the GDS's build dates are cleared, so a rebuild of the
-release commit gives the same files.
+``make views`` builds the views from the final database into ``build/layout/views/``, with a
+``manifest.txt`` of the files' SHA-256 checksums. The abstract of 1.2 is byte-identical to that of
+1.1 and 1.0, and ``make pin-map-check`` holds its pin map to ``pin_map.rst``. The Liberty, netlist,
+SPEF and SDC files of 1.2 are new. The views are build results and are not kept in the repository;
+the release record lists the checksums of the released set. The layout flow is repeatable at its
+fixed thread count, and the GDS's build dates are cleared, so a rebuild of the release commit gives
+the same files. Releases 1.0 and 1.1 are rebuilt from ec9ebfb as the README says.
 
-============================  ========================================================================
+============================  =========================================================================
 file                          content
-============================  ========================================================================
+============================  =========================================================================
 ``ldpc_dec.gds``              the block layout, memories as empty cells
 ``ldpc_dec.lef``              outline, pins and blockages; M7 is blocked everywhere but on the reserved
                               tracks, and the property ``LDPC_M7_RESERVED_TRACKS`` states them
@@ -305,7 +313,7 @@ file                          content
 ``ldpc_dec_shift_slow.sdc``   scan shift constraints at SS
 ``ldpc_dec_shift_fast.sdc``   scan shift constraints at FF
 ``ldpc_dec_top.tcl``          set-up script for the top
-============================  ========================================================================
+============================  =========================================================================
 
 Each file reads with no other file than the installed kit's technology LEF, cell LEF and cell
 Liberty. ``make views`` fails unless the abstract, both timing models and the netlist have the same
@@ -343,12 +351,12 @@ What the views rest on
   and a simulation model, with no layout and no transistor netlist. Its Liberty is typical only, and
   the block times it at every corner with 10% derate either way. Every path into or out of a memory
   is therefore an estimate, and so are the timing models' arcs that pass through one.
-* Each memory's power is the specification's 2 mW, 28.0 mW of the block's 45.5 mW. The power figure
-  and the static drop rest on it, so both are estimates.
+* Each memory's power is the specification's 2 mW, 28.0 mW of the block's 44.3 mW. The power
+  figure and the static drop rest on it, so both are estimates.
 * The GDS holds the 14 memories as empty cells. The chip's GDS must take their layout from the
   memory supplier, and the block's DRC was run on a GDS without it.
-* DRC is sampled by window: the release run and 26 further draws on the same layout covered 260 of
-  the die's 280 windows, all clean; the other 20 were not checked (the release record lists them).
+* DRC is sampled by window: the release run and 14 further draws on the same GDS covered 276 of the
+  die's 280 windows, all clean; the other four were not checked (the release record lists them).
   The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins.
 * The timing models and the SDC files are written at SS and FF only. TT figures come from sign-off.
 * The views were checked against each other and read in OpenSTA; no top has been built with them.

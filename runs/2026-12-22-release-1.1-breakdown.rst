@@ -18,21 +18,21 @@ Commands, from the release 1.1 build::
 Cells, area and power by group
 ------------------------------
 
-=====================  ======  =========  ========  ==========================================
+=====================  ======  =========  ========  ============================================
 group                  cells   area um2   mW        what it is
-=====================  ======  =========  ========  ==========================================
-registers              12,283   4,480.3    9.548    SDFH scan flops, all LVT
-clock gates                10       6.6    0.030    the RTL's gates in the check-node unit
-clock tree                839     121.3    4.357    BUFx4/x8/x12 LVT, memory taps, axi_clk delay
-memories                   14   3,932.5    0.031    pins only; 28.0 mW added by sign-off
-hold repair             4,245     344.0    0.167    ``hold*`` cells of the flow and ECO 1
-timing repair           4,800     327.8    1.119    ``rebuffer*`` and ``load_slew*``
-port buffers              260      19.3    0.004    input, output and scan-out buffers
-flop output inverters   7,520     336.8    0.470    an inverter on a flop's QN net
-tie cells                  36       1.6    0.000
-other logic            37,135   4,352.4    1.840    synthesized gates and ``remap*`` cells
+=====================  ======  =========  ========  ============================================
+registers              12,283  4,480.3    9.548     SDFH scan flops, all LVT
+clock gates            10      6.6        0.030     the RTL's gates in the check-node unit
+clock tree             839     121.3      4.357     BUFx4/x8/x12 LVT, memory taps, axi_clk delay
+memories               14      3,932.5    0.031     pins only; 28.0 mW added by sign-off
+hold repair            4,245   344.0      0.167     ``hold*`` cells of the flow and ECO 1
+timing repair          4,800   327.8      1.119     ``rebuffer*`` and ``load_slew*``
+port buffers           260     19.3       0.004     input, output and scan-out buffers
+flop output inverters  7,520   336.8      0.470     an inverter on a flop's QN net
+tie cells              36      1.6        0.000
+other logic            37,135  4,352.4    1.840     synthesized gates and ``remap*`` cells
 total                  67,142  13,922.6   17.566
-=====================  ======  =========  ========  ==========================================
+=====================  ======  =========  ========  ============================================
 
 The clock tree and the registers take 13.9 of the 17.6 mW outside the memories. A flop's average is
 0.78 uW, most of it in its clock pin, which switches every cycle whether the flop loads or not.
@@ -45,11 +45,11 @@ Each hold cell is followed forward through other hold cells to the first load th
 ===================  ======  ========
 chain ends at        cells   area um2
 ===================  ======  ========
-scan input (SI)       2,558     208.8
-flop data (D)           847      66.4
-memory input             13       1.0
-other logic             743      61.1
-several of these         84       6.7
+scan input (SI)      2,558   208.8
+flop data (D)        847     66.4
+memory input         13      1.0
+other logic          743     61.1
+several of these     84      6.7
 ===================  ======  ========
 
 By type: BUFx2 2,971, BUFx4 1,198, and the 76 HB cells of ECO 1. The flow barred the HB delay cells
@@ -81,17 +81,17 @@ The lead is the mean clock arrival at a bank's input registers less the arrival 
 pin, from the flow's final report on the routed layout (release 1.0, whose trees ECO 1 left as they
 were):
 
-=============  =======  =======     =============  =======  =======
-memory         FF       SS          memory         FF       SS
-=============  =======  =======     =============  =======  =======
-u_msg_bank_0   34.8     78.1        u_sym_bank_5   10.8     53.5
-u_msg_bank_1   71.3    120.9        u_sym_bank_6   29.7     49.1
-u_sym_bank_0   26.6     45.7        u_sym_bank_7   26.4     44.4
-u_sym_bank_1   42.5     85.5        u_sym_bank_8   32.7     51.3
-u_sym_bank_2   38.2     81.0        u_sym_bank_9   26.6     45.5
-u_sym_bank_3   34.6     53.1        u_sym_bank_10  52.4    100.8
-u_sym_bank_4   28.5     71.7        u_sym_bank_11  50.7     99.7
-=============  =======  =======     =============  =======  =======
+=============  =======  =======  =============  =======  =======
+memory         FF       SS       memory         FF       SS
+=============  =======  =======  =============  =======  =======
+u_msg_bank_0   34.8     78.1     u_sym_bank_5   10.8     53.5
+u_msg_bank_1   71.3     120.9    u_sym_bank_6   29.7     49.1
+u_sym_bank_0   26.6     45.7     u_sym_bank_7   26.4     44.4
+u_sym_bank_1   42.5     85.5     u_sym_bank_8   32.7     51.3
+u_sym_bank_2   38.2     81.0     u_sym_bank_9   26.6     45.5
+u_sym_bank_3   34.6     53.1     u_sym_bank_10  52.4     100.8
+u_sym_bank_4   28.5     71.7     u_sym_bank_11  50.7     99.7
+=============  =======  =======  =============  =======  =======
 
 Five of the fourteen lie outside 30 to 50 ps at FF. The taps were chosen on the placement estimate,
 and the long ones came out up to 29 ps earlier once routed.

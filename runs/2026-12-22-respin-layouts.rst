@@ -15,18 +15,18 @@ Runs
 =====  ==========================================================  ======  ======  =====  =====  =====  ===========  =========
 run    change against the run before                               tree    routes  hold   scan   data   leads at FF  setup SS
 =====  ==========================================================  ======  ======  =====  =====  =====  ===========  =========
-B      chains by arrival in 12 ps steps; HB1 to HB4 and buffers;    1,473   1,407   2,893  1,634  1,009  14.4 - 46.0  +21.6
+B      chains by arrival in 12 ps steps; HB1 to HB4 and buffers;   1,473   1,407   2,893  1,634  1,009  14.4 - 46.0  +21.6
        5 ps margin at the tree and on the routes
-C      no margin at the tree, 8 ps steps; a late tap moved one      905    2,773      -      -      -  36.8 - 61.8  not read
+C      no margin at the tree, 8 ps steps; a late tap moved one     905     2,773   -      -      -      36.8 - 61.8  not read
        tree level up on the routes
-D      no tap move; taps chosen over six tree levels                 988    1,703  2,730  1,064  1,380  not read     not read
-F      four levels again; taps chosen again on the routes, late     905    1,846  2,751      -      -  20.1 - 44.0  not read
+D      no tap move; taps chosen over six tree levels               988     1,703   2,730  1,064  1,380  not read     not read
+F      four levels again; taps chosen again on the routes, late    905     1,846   2,751  -      -      20.1 - 44.0  not read
        pins counted three times
-G      hold cells HB3 and HB4 only (other buffers still free)        894    1,144  2,110  1,024    913  29.3 - 44.1  +22.4
-H      4 ps steps; tap target 42 ps                                  729    1,134  1,876    834    878  26.6 - 43.5  +15.5
-I      ordinary buffers barred during hold repair, HB2 to HB4;      731    1,234  1,982    800  1,039  33.8 - 43.9  +24.9
+G      hold cells HB3 and HB4 only (other buffers still free)      894     1,144   2,110  1,024  913    29.3 - 44.1  +22.4
+H      4 ps steps; tap target 42 ps                                729     1,134   1,876  834    878    26.6 - 43.5  +15.5
+I      ordinary buffers barred during hold repair, HB2 to HB4;     731     1,234   1,982  800    1,039  33.8 - 43.9  +24.9
        a late tap gets BUFx16f or BUFx24
-J      HB3 and HB4 only, buffers barred; chains ordered again on     726    1,243  1,632    548    941  33.1 - 44.4  +12.0
+J      HB3 and HB4 only, buffers barred; chains ordered again on   726     1,243   1,632  548    941    33.1 - 44.4  +12.0
        the routes (360 tree-stage cells on shift paths removed)
 =====  ==========================================================  ======  ======  =====  =====  =====  ===========  =========
 

@@ -30,9 +30,29 @@ release-1  9ec915b whole, --release   +46.4        0           +7.8    0        
 eco1-dev   687ecb7 ECO round, s/o     +46.5 (s/o)  0           +8.9    n/a       0          9,990 (s/o)  ``2026-12-22-eco1.rst``
 release-2  ec9ebfb 1.0 again, --rel.  +46.4        0           +7.8    0         0          9,954 (s/o)  ``2026-12-22-release-1.1.rst``
 eco1-rel   ec9ebfb ECO 1, --release   +46.5        0           +8.9    n/a       0          9,990 (s/o)  ``2026-12-22-release-1.1.rst``
+rebuild-3  ec9ebfb 1.0, 1.1, no lock  +46.4, +46.5 0           +7.8    0         0          see text     ``2026-12-23-release-1.2.rst``
+resp-B..J  d402259 global route, 8x   +12 to +25   0           +7 to 8 0         n/a        n/a          ``2026-12-22-respin-layouts.rst``
+signoff-4  7e1570f whole, recorded    +39.8        0           +7.0    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
+release-3  7e1570f --release          +39.8        0           +7.0    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
+ir-8a      1d297df routed, IR only    +18.9 (flow) 0           +7.3    0         n/a        n/a          ``2026-12-23-release-1.2.rst``
+ir-8b      1d297df routed, IR only    +24.4 (flow) 0           +7.4    0         n/a        n/a          ``2026-12-23-release-1.2.rst``
+taps-5     1d297df routed             +23.1 (flow) 0           +1.2    0         n/a        n/a          ``2026-12-23-release-1.2.rst``
+signoff-5  1e66450 whole, recorded    +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
+release-4  1e66450 --release          +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
-Hold is the worst hold slack at the fast corner (FF). The run rebuild-1 is the scripts of e350c82 with the scan
+Hold is the worst hold slack at the fast corner (FF). The runs of release 1.2: rebuild-3 is ``make
+signoff`` of a clean checkout of ec9ebfb in a folder without the shared lock, which repeated both
+release manifests and every row of ``runs/signoff.csv``. resp-B..J are the eight layouts of the
+respin record, taken to the global routes only, from the scripts of d402259 with the changes that
+the record lists; their slack and hold are the route stage's estimate. signoff-4 and release-3 are
+the first release run of the respin, whose VDD drop was 6.56 mV. ir-8a and ir-8b are the scripts of
+1d297df with a memory tap moved 8 rows off a tree buffer's rails, inside the tap choice and after
+it, routed and run through sign-off's IR check alone (VDD 6.18 mV both; ir-8a missed a memory
+lead), and taps-5 the same with taps on a fifth tree level, stopped at its memory leads; their
+slack is the flow's own final figure. signoff-5 and release-4 are release 1.2.
+``runs/signoff.csv`` holds the figures of signoff-5 as ``ldpc_dec`` and those of release 1.1 as
+``ldpc_dec_eco1``. The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
 registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
 signoff-3, the release run on a clean checkout; release-1, release 1.0, rebuilt the same layout on a clean

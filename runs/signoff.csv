@@ -1,21 +1,21 @@
 name,figure,value
 ldpc_dec,bench_check_interval_cycles,8
-ldpc_dec,bench_cycles,53080
+ldpc_dec,bench_cycles,53086
 ldpc_dec,bench_iteration_cycles,1054
 ldpc_dec,bench_round_trip_cycles,22
 ldpc_dec,bench_throughput_mbps,1043.1
-ldpc_dec,cell_area_um2,9953.9
+ldpc_dec,cell_area_um2,9584.37
 ldpc_dec,core_area_um2,24877
 ldpc_dec,die_area_um2,26276.7
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.007812
+ldpc_dec,hold_slack_ns,0.007863
 ldpc_dec,period_ns,1.111
-ldpc_dec,power_mw,45.5426
-ldpc_dec,setup_slack_ns,0.046432
-ldpc_dec,synth_cells,57257
-ldpc_dec,timed_endpoints,52278
-ldpc_dec,wire_length_um,520273
+ldpc_dec,power_mw,44.3436
+ldpc_dec,setup_slack_ns,0.042126
+ldpc_dec,synth_cells,55141
+ldpc_dec,timed_endpoints,52916
+ldpc_dec,wire_length_um,539538
 ldpc_dec_eco1,bench_check_interval_cycles,8
 ldpc_dec_eco1,bench_cycles,53086
 ldpc_dec_eco1,bench_iteration_cycles,1054
