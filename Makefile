@@ -1,13 +1,20 @@
-# Build, test and sign-off entry points of the ldpc_dec block.
+# Build, test and sign-off entry points of the ldpc_dec block and its two-unit derivative.
 PYTHON ?= python3
 JOBS ?= 4
-SIGNOFF_CONFIG := signoff/ldpc_dec.toml
+
+# DESIGNS
+# Each design's name, outline, build folder and check bounds stand in its settings file. A
+# target works on DESIGN; make signoff and make ci take both.
+DESIGNS ?= ldpc_dec ldpc_dec_dual
+DESIGN ?= ldpc_dec
+DESIGN_SETTINGS = flow/designs/$(DESIGN).mk
+include $(DESIGN_SETTINGS)
 
 # Installed flow scripts and process kits
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci test model-test cases-check cnu-test feed-test syndrome-order mutant-tests bench-ci early signoff clean
+.PHONY: all ci ci-design signoff-design test model-test cases-check cnu-test feed-test syndrome-order mutant-tests bench-ci early signoff clean
 
 all: place
 
@@ -37,57 +44,57 @@ mutant-tests:
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/layout/placed.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD_DIR)/signoff/early
 
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 
 # HAND-OVER CHECKS
-DEF ?= $(firstword $(wildcard build/layout/final/ldpc_dec.def) build/layout/placed.def)
-GDS ?= build/layout/final/ldpc_dec.gds
+DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final/$(DESIGN_TOP).def) $(LAYOUT_DIR)/placed.def)
+GDS ?= $(LAYOUT_DIR)/final/$(DESIGN_TOP).gds
 
 .PHONY: slvt-share gds-check pin-map pin-map-check clock-crossing
 
 slvt-share:
-	$(PYTHON) scripts/slvt_share.py --def $(DEF)
+	$(PYTHON) scripts/slvt_share.py --def $(DEF) --top $(DESIGN_TOP)
 
 gds-check:
-	$(PYTHON) scripts/check_gds.py $(GDS)
+	$(PYTHON) scripts/check_gds.py $(GDS) --top $(DESIGN_TOP)
 
-# The pin map in the integration notes is generated from the delivered abstract.
-PIN_MAP = doc/pin_map.rst
+# The pin map in the integration notes is generated from the delivered abstract (PIN_MAP in the
+# design's settings).
 
 # The hand-over checks read the release views unless CHECK_VIEWS names an ECO's.
 CHECK_VIEWS ?= $(VIEWS_DIR)
 
 pin-map: $(VIEWS_DIR)/manifest.txt
-	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/ldpc_dec.lef --out $(PIN_MAP)
+	$(PYTHON) scripts/pin_map.py $(VIEWS_DIR)/$(DESIGN_TOP).lef --cell $(DESIGN_TOP) --out $(PIN_MAP)
 
 pin-map-check: $(CHECK_VIEWS)/manifest.txt
-	$(PYTHON) scripts/pin_map.py $(CHECK_VIEWS)/ldpc_dec.lef --out $(dir $(CHECK_VIEWS))pin_map.rst
+	$(PYTHON) scripts/pin_map.py $(CHECK_VIEWS)/$(DESIGN_TOP).lef --cell $(DESIGN_TOP) --out $(dir $(CHECK_VIEWS))pin_map.rst
 	cmp $(PIN_MAP) $(dir $(CHECK_VIEWS))pin_map.rst
 
 # Worst slacks between the two clocks in the views, at both corners: the offset that the top
 # may leave between the two clock pins, which must reach 25 ps each way.
-CROSSING_REPORT ?= build/clock_crossing.txt
+CROSSING_REPORT ?= $(BUILD_DIR)/clock_crossing.txt
 CROSSING_LEAST_OFFSET = 25
 
 clock-crossing: $(CHECK_VIEWS)/manifest.txt
-	$(PYTHON) scripts/clock_crossing.py --netlist $(CHECK_VIEWS)/ldpc_dec.v --spef $(CHECK_VIEWS)/ldpc_dec.spef \
-	  --corner slow $(CHECK_VIEWS)/ldpc_dec_func_slow.sdc --liberty $(call view_liberty,SS) \
-	  --corner fast $(CHECK_VIEWS)/ldpc_dec_func_fast.sdc --liberty $(call view_liberty,FF) \
+	$(PYTHON) scripts/clock_crossing.py --top $(DESIGN_TOP) --netlist $(CHECK_VIEWS)/$(DESIGN_TOP).v \
+	  --spef $(CHECK_VIEWS)/$(DESIGN_TOP).spef \
+	  --corner slow $(CHECK_VIEWS)/$(DESIGN_TOP)_func_slow.sdc --liberty $(call view_liberty,SS) \
+	  --corner fast $(CHECK_VIEWS)/$(DESIGN_TOP)_func_fast.sdc --liberty $(call view_liberty,FF) \
 	  --least-offset $(CROSSING_LEAST_OFFSET) > $(CROSSING_REPORT); status=$$?; cat $(CROSSING_REPORT); exit $$status
 
-# Cells and power by group on the final layout. The hold-cell count is held to release 1.2's
-# target; the breakdown with power needs a sign-off run's per-instance power.
-HOLD_CELL_LIMIT = 2120
-BREAKDOWN_NETLIST ?= $(LAYOUT_FINAL)/ldpc_dec.v
-BREAKDOWN_POWER ?= build/signoff/ldpc_dec/power/instances.tsv
+# Cells and power by group on the final layout. The hold-cell count is held to HOLD_CELL_LIMIT
+# of the design's settings; the breakdown with power needs a sign-off run's per-instance power.
+BREAKDOWN_NETLIST ?= $(LAYOUT_FINAL)/$(DESIGN_TOP).v
+BREAKDOWN_POWER ?= $(BUILD_DIR)/signoff/$(DESIGN_TOP)/power/instances.tsv
 
 .PHONY: hold-cells breakdown memory-leads
 
@@ -96,19 +103,28 @@ BREAKDOWN_POWER ?= build/signoff/ldpc_dec/power/instances.tsv
 MEMORY_LEAD_WINDOW = 30 50
 
 memory-leads:
-	$(PYTHON) scripts/memory_leads.py $(LAYOUT_DIR)/orfs/logs/asap7/ldpc_dec/base/6_report.log --window $(MEMORY_LEAD_WINDOW)
+	$(PYTHON) scripts/memory_leads.py $(LAYOUT_DIR)/orfs/logs/asap7/$(DESIGN_TOP)/base/6_report.log --window $(MEMORY_LEAD_WINDOW)
 
 hold-cells:
-	$(PYTHON) scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
+	$(PYTHON) scripts/cell_breakdown.py --top $(DESIGN_TOP) --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
 	  --liberty $(ASAP7_SLOW_LIBS) $(LAYOUT_MEMORY) --max-hold $(HOLD_CELL_LIMIT)
 
 breakdown:
-	$(PYTHON) scripts/cell_breakdown.py --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
+	$(PYTHON) scripts/cell_breakdown.py --top $(DESIGN_TOP) --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
 	  --liberty $(ASAP7_SLOW_LIBS) $(LAYOUT_MEMORY) --power $(BREAKDOWN_POWER)
 
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
-ci: test mutant-tests bench-ci place-ci equiv-placed early floorplan-check power-sources-check
+# The two designs' checks run side by side, each at half of JOBS.
+ci: test mutant-tests
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(DESIGNS)) JOBS=$$(( $(JOBS) / 2 )) || status=1; \
+	exit $$status
+
+ci-%:
+	$(MAKE) --no-print-directory DESIGN=$* ci-design
+
+ci-design: bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
 # SUPPLY FEED POINTS FOR SIGN-OFF
 POWER_SOURCES_HEADER = \
@@ -117,10 +133,10 @@ POWER_SOURCES_HEADER = \
 .PHONY: power-sources power-sources-check
 
 power-sources:
-	{ printf $(POWER_SOURCES_HEADER); cat build/layout/power_sources.toml; } > signoff/power_sources.toml
+	{ printf $(POWER_SOURCES_HEADER); cat $(LAYOUT_DIR)/power_sources.toml; } > $(POWER_SOURCES)
 
 power-sources-check:
-	tail -n +4 signoff/power_sources.toml | cmp - build/layout/power_sources.toml
+	tail -n +4 $(POWER_SOURCES) | cmp - $(LAYOUT_DIR)/power_sources.toml
 
 # WHOLE SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
@@ -129,9 +145,18 @@ power-sources-check:
 SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells memory-leads
 SIGNOFF_ARGS ?=
 
-signoff: place final views
+# The designs are built and signed off one after the other, because the derivative's sign-off
+# needs most of the machine's memory. SIGNOFF_JOBS sets each design's parallel sign-off tools.
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/ldpc_dec || status=1; \
+	for design in $(DESIGNS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: place final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_TOP) || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check PYTHON=$(PYTHON) || status=1; done; \
 	exit $$status
 

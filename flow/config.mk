@@ -2,13 +2,17 @@ PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
 export LAYOUT_DIR ?= $(PROJECT_DIR)/build/layout
 
 # DESIGN
-export DESIGN_NAME     = ldpc_dec
-export DESIGN_NICKNAME = ldpc_dec
+# The design's own settings (name, outline, memory rows, placement density) come from its file
+# in flow/designs.
+DESIGN_SETTINGS ?= $(PROJECT_DIR)/flow/designs/ldpc_dec.mk
+include $(DESIGN_SETTINGS)
+export DESIGN_NAME     = $(DESIGN_TOP)
+export DESIGN_NICKNAME = $(DESIGN_TOP)
 export PLATFORM        = asap7
 export PLATFORM_DIR    = $(LAYOUT_DIR)/platform
 export WORK_HOME       = $(LAYOUT_DIR)/orfs
 
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ldpc_dec.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/$(BUILD_DIR)/synth/$(DESIGN_TOP).v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
 
 # LIBRARIES
@@ -21,11 +25,10 @@ export ADDITIONAL_LIBS = $(MEMORY_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
-# The outline is that of release 1.1, which the top's floorplan and routing are built around.
 # The utilization figure is the specification's starting target, which the floorplan check
 # holds the synthesized cells to.
-export DIE_AREA              = 0 0 190.080 138.240
-export CORE_AREA             = 2.160 2.160 187.920 136.080
+export DIE_AREA
+export CORE_AREA
 export FLOORPLAN_UTILIZATION = 0.50
 export FLOORPLAN_ASPECT      = 1.4
 export PRE_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -37,6 +40,12 @@ export MACRO_CHANNEL        = 15.0
 export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
+export MACRO_ROW_NORTH
+export MACRO_ROW_SOUTH
+export MACRO_CENTRE_NORTH
+export MACRO_CENTRE_SOUTH
+export MACRO_ANCHOR_NORTH
+export MACRO_ANCHOR_SOUTH
 
 # PINS
 # Pins are placed by script after the memories, so the flow's own pin placer finds them fixed.
@@ -54,7 +63,7 @@ export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.46
+export PLACE_DENSITY
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl

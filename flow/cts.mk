@@ -13,3 +13,8 @@ export SCAN_ORDER_STEP = 4
 
 # AXI_CLK INSERTION
 export AXI_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# CLOCK GATE DRIVE
+# Set in the design's settings; where CLOCK_GATE_SLEW is empty the repairs size the gates.
+export CLOCK_GATE_SLEW
+export CLOCK_GATE_CELLS

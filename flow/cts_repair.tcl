@@ -15,6 +15,7 @@ clock_report cts_tree
 
 source [file join [file dirname [info script]] memory_taps.tcl]
 set ::tap_estimate {estimate_parasitics -placement}
+set ::tap_stage cts
 
 set block [ord::get_db_block]
 set lead $::env(MEMORY_CLOCK_LEAD)
@@ -116,6 +117,28 @@ clock_report cts_balance
 source [file join [file dirname [info script]] scan_order.tcl]
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK GATE DRIVE
+# Each clock gate gets the smallest of CLOCK_GATE_CELLS whose output slew stays within
+# CLOCK_GATE_SLEW at the slow corner, and the repairs must leave it. Left free, the repair sizes
+# the gates up and swaps some to SLVT, to clock their registers earlier on paths that meet.
+if {[info exists ::env(CLOCK_GATE_SLEW)] && $::env(CLOCK_GATE_SLEW) ne ""} {
+  set gate_sizes [dict create]
+  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set output [get_pins [get_full_name $gate]/GCLK]
+    foreach cell $::env(CLOCK_GATE_CELLS) {
+      replace_cell $gate $cell
+      if {[get_property $output slew_max_rise] <= $::env(CLOCK_GATE_SLEW)} {
+        break
+      }
+    }
+    set_dont_touch $gate
+    dict incr gate_sizes $cell
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts clock gates: [lsort -stride 2 -index 0 $gate_sizes]"
+}
 
 # SETUP AND HOLD
 # Setup is repaired first, so that hold cells are counted alone.

@@ -26,26 +26,36 @@ set core_width [expr {$core_right - $core_left}]
 
 # ROWS
 # A group is a back-to-back pair (R0 then MY, pins facing out) or a single memory. The
-# south row keeps a wider gap before the centre group for the control and clock pins.
-set north {
-  {u_sym_bank_0 u_sym_bank_1}
-  {u_msg_bank_0}
-  {u_sym_bank_2 u_sym_bank_3}
-  {u_sym_bank_4 u_sym_bank_5}
-}
-set south {
-  {u_sym_bank_6 u_sym_bank_7}
-  {u_sym_bank_8 u_sym_bank_9}
-  {u_msg_bank_1}
-  {u_sym_bank_10 u_sym_bank_11}
-}
+# south row keeps a wider gap before the centre group for the control and clock pins. An
+# anchored group starts at the given offset from the core centre, and the groups on either
+# side of it are spread evenly over the rest of the row.
+set north $::env(MACRO_ROW_NORTH)
+set south $::env(MACRO_ROW_SOUTH)
 set single_orientation {u_msg_bank_0 R0 u_msg_bank_1 MY}
 set centre_gap 30.0
 set grid 0.048
 
-proc place_row {groups y centre_index} {
+proc place_row {groups y centre_index anchor} {
   upvar memories memories single_orientation single_orientation centre_gap centre_gap grid grid
   upvar macro_width macro_width core_left core_left core_width core_width
+
+  if {[llength $anchor] == 2} {
+    lassign $anchor anchor_index anchor_offset
+    set anchor_x [expr {$core_left + $core_width / 2.0 + $anchor_offset}]
+    set west_width 0.0
+    foreach group [lrange $groups 0 [expr {$anchor_index - 1}]] {
+      set west_width [expr {$west_width + [llength $group] * $macro_width}]
+    }
+    set east_width 0.0
+    foreach group [lrange $groups $anchor_index end] {
+      set east_width [expr {$east_width + [llength $group] * $macro_width}]
+    }
+    set east_groups [expr {[llength $groups] - $anchor_index}]
+    set west_gap [expr {($anchor_x - $core_left - $west_width) / ($anchor_index + 1)}]
+    set east_gap [expr {($core_left + $core_width - $anchor_x - $east_width) / $east_groups}]
+  } else {
+    set anchor_index -1
+  }
 
   set groups_width 0.0
   foreach group $groups {
@@ -60,11 +70,21 @@ proc place_row {groups y centre_index} {
     utl::error FLW 903 [format "memory channels of %.2f um are below %.1f um" $gap $::env(MACRO_CHANNEL)]
   }
 
+  if {$anchor_index >= 0} {
+    set gap $west_gap
+  }
   set x [expr {$core_left + $gap}]
   set index 0
   foreach group $groups {
     if {$index == $centre_index} {
       set x [expr {$x - $gap + max($gap, $centre_gap)}]
+    }
+    if {$index == $anchor_index} {
+      set x $anchor_x
+      set gap $east_gap
+    }
+    if {$gap < $::env(MACRO_CHANNEL)} {
+      utl::error FLW 904 [format "memory channels of %.2f um are below %.1f um" $gap $::env(MACRO_CHANNEL)]
     }
     set x [expr {$grid * round($x / $grid)}]
     if {[llength $group] == 2} {
@@ -90,8 +110,8 @@ proc place_row {groups y centre_index} {
   }
 }
 
-place_row $north [expr {$core_top - $macro_height}] -1
-place_row $south $core_bottom 2
+place_row $north [expr {$core_top - $macro_height}] $::env(MACRO_CENTRE_NORTH) $::env(MACRO_ANCHOR_NORTH)
+place_row $south $core_bottom $::env(MACRO_CENTRE_SOUTH) $::env(MACRO_ANCHOR_SOUTH)
 
 # KEEP-OUTS
 # The rows under the halos are cut at tap insertion. The same halos are blocked for global

@@ -1,6 +1,7 @@
 # MEMORY CLOCK TAPS
 # ::tap_estimate holds the commands that bring the parasitics up to date after a tap moves:
-# the placement estimate at the tree, the incremental global routes after it.
+# the placement estimate at the tree, the incremental global routes after it. ::tap_stage
+# names the stage in the log.
 
 # Tree nets from the leaf that clocks most of the pins, up to MEMORY_CLOCK_LEVELS of them. The
 # nets nearer the root span the die, and a memory's load there shifts thousands of registers.
@@ -118,8 +119,8 @@ proc choose_tap {memory buffer target late_weight} {
   lassign $best score net share arrival shift
   move_tap $buffer $net $share $memory
   uplevel #0 $::tap_estimate
-  puts [format "cts memory tap: %-22s on %-26s at %.1f, fast pin %6.1f ps for %6.1f ps, net delayed %4.1f ps" \
-    $memory $net $share $arrival $target $shift]
+  puts [format "%s memory tap: %-22s on %-26s at %.1f, fast pin %6.1f ps for %6.1f ps, net delayed %4.1f ps" \
+    $::tap_stage $memory $net $share $arrival $target $shift]
 }
 
 

@@ -31,6 +31,7 @@ scene_slacks grt_setup
 # comes out early is trimmed below and a late one can't be.
 source [file join [file dirname [info script]] memory_taps.tcl]
 set ::tap_estimate {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+set ::tap_stage grt
 global_route -start_incremental
 foreach memory [memories] {
   choose_tap $memory [memory_tap $memory] [tap_target $memory $::env(MEMORY_CLOCK_LEAD)] 3.0
@@ -106,30 +107,34 @@ route_changes {
 # MEMORY CLOCK TRIM
 # The taps were chosen on the placement estimate, on which a long tap wire looks slower than it
 # is once routed, so a memory can come out further ahead of its registers than planned. On the
-# global routes, a memory that leads by more than MEMORY_CLOCK_LEAD_MAX gets a buffer in front
-# of its clock pins, placed beside the pins, in rounds until every lead is below that figure.
-for {set round 0} {$round < 3} {incr round} {
-  set over {}
-  foreach memory [memories] {
-    set lead [memory_lead $memory fast]
-    if {$lead > $::env(MEMORY_CLOCK_LEAD_MAX)} {
-      lappend over $memory
-      puts [format "grt memory clock trim: round %d, %-22s lead %.1f ps" $round $memory $lead]
-    }
+# global routes, a memory that leads by more than MEMORY_CLOCK_LEAD_MAX gets the weaker tap
+# buffer of MEMORY_CLOCK_TRIM_BUFFERS that brings its lead closest to MEMORY_CLOCK_LEAD. A buffer
+# in front of the pins would add about 30 ps even at BUFx12, because the two clock pins of a
+# memory take 50 fF, and so overshoot a lead a few ps over the bound.
+foreach memory [memories] {
+  set first_lead [memory_lead $memory fast]
+  if {$first_lead <= $::env(MEMORY_CLOCK_LEAD_MAX)} {
+    continue
   }
-  if {[llength $over] == 0} {
-    break
+  set tap [memory_tap $memory]
+  set first_master [[$tap getMaster] getName]
+  set best_master $first_master
+  set best_lead $first_lead
+  foreach master $::env(MEMORY_CLOCK_TRIM_BUFFERS) {
+    route_changes {
+      replace_cell [$tap getName] $master
+    }
+    set lead [memory_lead $memory fast]
+    if {abs($lead - $::env(MEMORY_CLOCK_LEAD)) < abs($best_lead - $::env(MEMORY_CLOCK_LEAD))} {
+      set best_lead $lead
+      set best_master $master
+    }
   }
   route_changes {
-    foreach memory $over {
-      set pin [[$block findITerm $memory/rclk] getBBox]
-      set location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]]
-      set name memory_clock_trim_[string map {. _} [string range $memory 0 [expr {[string last . $memory] - 1}]]]
-      set buffer [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_TRIM_BUFFER) \
-        -load_pins [list $memory/rclk $memory/wclk] -buffer_name $name -net_name $name -location $location]
-      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-    }
+    replace_cell [$tap getName] $best_master
   }
+  puts [format "grt memory clock trim: %-22s lead %.1f ps, tap %s, now %s, lead %.1f ps" \
+    $memory $first_lead $first_master $best_master $best_lead]
 }
 
 # SCAN ORDER ON THE GLOBAL ROUTES

@@ -16,7 +16,8 @@ set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name ldpc_dec_$scene -cell_name ldpc_dec $::env(VIEWS_DIR)/ldpc_dec_$scene.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$scene -cell_name $::env(DESIGN_NAME) \
+  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$scene.lib
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
@@ -24,5 +25,5 @@ report_checks -path_delay min -group_path_count 1 -digits 1
 # The abstract blocks every layer over the whole die. The M7 blockage is opened on the top's
 # reserved tracks afterwards by scripts/abstract_reserve.py.
 if {$scene eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/ldpc_dec_full.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_full.lef
 }

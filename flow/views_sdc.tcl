@@ -14,4 +14,4 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # MODE CONSTRAINTS, RESOLVED
 source $::env(MODE_SDC)
 file mkdir $::env(VIEWS_DIR)
-write_sdc -no_timestamp -digits 4 $::env(VIEWS_DIR)/ldpc_dec_$::env(VIEW_MODE)_$scene.sdc
+write_sdc -no_timestamp -digits 4 $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_MODE)_$scene.sdc

@@ -9,9 +9,6 @@ UTILIZATION_TOLERANCE = 0.025   # absolute, on the starting figure
 ASPECT_TOLERANCE = 0.02         # relative
 WIDTH_STEP = 1.728
 HEIGHT_STEP = 8.64
-# Outline of release 1.1, which every respin keeps so that the top's floorplan stands (um)
-DIE = (0.0, 0.0, 190.080, 138.240)
-CORE = (2.160, 2.160, 187.920, 136.080)
 RESERVE_OFFSET = 0.016
 RESERVE_PITCH = 0.192
 RESERVE_CLEARANCE = 0.048
@@ -196,19 +193,20 @@ def bank_of(name):
     return match.group(1) if match else None
 
 
-def check_die(report, design, settings):
+def check_die(report, design, settings, outline):
+    die, core_outline = tuple(outline[:4]), tuple(outline[4:])
     x1, y1, x2, y2 = design.die
     width, height = x2 - x1, y2 - y1
-    ok = all(abs(a - b) < 0.0005 for a, b in zip(design.die, DIE))
+    ok = all(abs(a - b) < 0.0005 for a, b in zip(design.die, die))
     report.line("die", ok, f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) um, "
-                           f"release outline ({DIE[0]:.3f}, {DIE[1]:.3f}) to ({DIE[2]:.3f}, {DIE[3]:.3f})")
+                           "frozen outline ({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*die))
     core = core_box(design)
-    ok = all(abs(a - b) < 0.0005 for a, b in zip(core, CORE))
+    ok = all(abs(a - b) < 0.0005 for a, b in zip(core, core_outline))
     report.line("core", ok, "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um, ".format(*core)
-                            + "release core ({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*CORE))
+                            + "frozen core ({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*core_outline))
     config_outline = [float(v) for v in settings.get("DIE_AREA", "").split()] + \
                      [float(v) for v in settings.get("CORE_AREA", "").split()]
-    ok = len(config_outline) == 8 and all(abs(a - b) < 0.0005 for a, b in zip(config_outline, DIE + CORE))
+    ok = len(config_outline) == 8 and all(abs(a - b) < 0.0005 for a, b in zip(config_outline, die + core_outline))
     report.line("outline settings", ok, f"DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')}")
     aspect = float(settings.get("FLOORPLAN_ASPECT", "nan"))
     ok = abs(width / height / aspect - 1) <= ASPECT_TOLERANCE
@@ -519,27 +517,31 @@ def synthesized_masters(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="the flow's settings and the design's")
+    parser.add_argument("--outline", nargs=8, type=float, required=True,
+                        metavar=("DIE_X1", "DIE_Y1", "DIE_X2", "DIE_Y2", "CORE_X1", "CORE_Y1", "CORE_X2", "CORE_Y2"))
     parser.add_argument("--synth-netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sources")
     arguments = parser.parse_args()
 
     report = Report()
-    for path in [arguments.def_file, arguments.config, arguments.synth_netlist] + arguments.lef:
+    for path in [arguments.def_file, arguments.synth_netlist] + arguments.config + arguments.lef:
         if not Path(path).is_file():
             report.line("inputs", False, f"{path} is missing")
     if report.misses:
         return 1
 
-    settings = read_config(arguments.config)
+    settings = {}
+    for path in arguments.config:
+        settings.update(read_config(path))
     sizes, lef_pins = read_lef_sizes(arguments.lef)
     design = Def(arguments.def_file)
     if not design.rows or not design.components:
         report.line("inputs", False, f"{arguments.def_file} has no rows or components")
         return 1
 
-    check_die(report, design, settings)
+    check_die(report, design, settings, arguments.outline)
     check_utilization(report, design, sizes, settings, synthesized_masters(arguments.synth_netlist))
     banks = check_macros(report, design, sizes, settings)
     check_keepouts(report, design, sizes, settings, banks)

@@ -16,8 +16,7 @@ SUPPLY_LAYER = "M7"
 STA = "sta"
 STA_TIMEOUT_S = 900
 OPENROAD = "openroad"
-TOP_SCRIPT_VARIABLES = ("ldpc_dec_orient", "ldpc_dec_x_step", "ldpc_dec_y_step", "ldpc_dec_halo",
-                        "ldpc_dec_ir_budget_mv")
+TOP_SCRIPT_SUFFIXES = ("orient", "x_step", "y_step", "halo", "ir_budget_mv")
 
 SDC_COMMANDS = {
     "set", "expr", "list", "current_design", "current_instance", "set_hierarchy_separator", "set_units",
@@ -298,10 +297,11 @@ def top_script_faults(script, views, tech_lef):
             f"source {{{copy / script.name}}}",
             f"read_verilog {{{folder / 'views_top.v'}}}",
             "link_design views_top",
-            "ldpc_dec_connect_supply",
+            f"{TOP}_connect_supply",
             "global_connect",
             "puts {views check: script end}",
-            *(f"if {{![info exists {name}]}} {{ puts {{views check: no {name}}} }}" for name in TOP_SCRIPT_VARIABLES),
+            *(f"if {{![info exists {TOP}_{suffix}]}} {{ puts {{views check: no {TOP}_{suffix}}} }}"
+              for suffix in TOP_SCRIPT_SUFFIXES),
             f"set master [[ord::get_db] findMaster {TOP}]",
             "puts \"views check: master [$master getName] [llength [$master getMTerms]] pins\"",
             f"puts \"views check: timing models [llength [get_lib_cells */{TOP}]]\"",
@@ -355,7 +355,9 @@ def near_reserve(rect):
 
 
 def main():
+    global TOP
     parser = argparse.ArgumentParser(description="Check that the hand-off views of the block agree")
+    parser.add_argument("--top", default=TOP, help="the cell name of the block")
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--lib", type=Path, nargs="+", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
@@ -368,6 +370,7 @@ def main():
                         help="cell Liberty that the SDC files of the same place in the order are read with, in a "
                              "plain timer with the netlist")
     args = parser.parse_args()
+    TOP = args.top
 
     faults = []
     try:

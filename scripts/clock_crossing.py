@@ -17,7 +17,6 @@ import tempfile
 from pathlib import Path
 
 STA = "sta"
-TOP = "ldpc_dec"
 TIMEOUT_S = 1800
 GROUPS = (("core_clk", "axi_clk"), ("axi_clk", "core_clk"), ("core_clk", "core_clk"), ("axi_clk", "axi_clk"))
 
@@ -27,11 +26,11 @@ def fail(message):
     sys.exit(1)
 
 
-def corner_slacks(corner, netlist, spef, sdc, liberty):
+def corner_slacks(corner, top, netlist, spef, sdc, liberty):
     lines = [f"read_liberty {{{path.resolve()}}}" for path in liberty]
     lines += [
         f"read_verilog {{{netlist.resolve()}}}",
-        f"link_design {TOP}",
+        f"link_design {top}",
         f"read_spef {{{spef.resolve()}}}",
         f"read_sdc {{{sdc.resolve()}}}",
     ]
@@ -79,6 +78,7 @@ def corner_slacks(corner, netlist, spef, sdc, liberty):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--top", required=True, help="the cell name of the block")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--spef", type=Path, required=True)
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "SDC"),
@@ -97,7 +97,7 @@ def main():
     print("clock crossing: worst slack in ps, from the views' netlist, SPEF and functional SDC")
     print(f"{'corner':8}{'launch':10}{'capture':10}{'setup':>10}{'hold':>10}")
     for (corner, sdc), liberty in zip(args.corner, args.liberty):
-        slacks = corner_slacks(corner, args.netlist, args.spef, Path(sdc), liberty)
+        slacks = corner_slacks(corner, args.top, args.netlist, args.spef, Path(sdc), liberty)
         for launch, capture in GROUPS:
             print(f"{corner:8}{launch:10}{capture:10}{slacks[(launch, capture, 'max')]:10.1f}"
                   f"{slacks[(launch, capture, 'min')]:10.1f}")

@@ -1,0 +1,41 @@
+# DESIGN
+DESIGN_TOP     = ldpc_dec
+DESIGN_JSON    = design.json
+SIGNOFF_CONFIG = signoff/ldpc_dec.toml
+POWER_SOURCES  = signoff/power_sources.toml
+PIN_MAP        = doc/pin_map.rst
+BUILD_DIR      = build
+
+# OUTLINE
+# The outline is that of release 1.1, which the top's floorplan and routing are built around.
+# The floorplan check holds the die and core to FLOORPLAN_OUTLINE exactly.
+DIE_AREA          = 0 0 190.080 138.240
+CORE_AREA         = 2.160 2.160 187.920 136.080
+FLOORPLAN_OUTLINE = 0 0 190.080 138.240 2.160 2.160 187.920 136.080
+
+# MEMORY ROWS
+# A group is a back-to-back pair or a single memory. The centre gap stands before the group
+# that the index names (-1 for none). An anchor (group index, offset from the core centre in
+# um) places one group and spreads the others on either side of it.
+MACRO_ROW_NORTH    = {u_sym_bank_0 u_sym_bank_1} {u_msg_bank_0} {u_sym_bank_2 u_sym_bank_3} {u_sym_bank_4 u_sym_bank_5}
+MACRO_ROW_SOUTH    = {u_sym_bank_6 u_sym_bank_7} {u_sym_bank_8 u_sym_bank_9} {u_msg_bank_1} {u_sym_bank_10 u_sym_bank_11}
+MACRO_CENTRE_NORTH = -1
+MACRO_CENTRE_SOUTH = 2
+MACRO_ANCHOR_NORTH = none
+MACRO_ANCHOR_SOUTH = none
+
+# PLACEMENT
+PLACE_DENSITY = 0.46
+
+# CLOCK GATES
+# Release 1.2 leaves the gates' sizes to the repairs.
+CLOCK_GATE_SLEW  =
+CLOCK_GATE_CELLS =
+
+# SIGN-OFF
+# Sign-off tools run side by side at the make run's JOBS.
+SIGNOFF_JOBS = $(JOBS)
+
+# CHECKS
+# Hold-repair cells at most release 1.2's target.
+HOLD_CELL_LIMIT = 2120
