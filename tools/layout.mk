@@ -1,12 +1,12 @@
 # LAYOUT WITH LAYPNR ON OPENROAD-FLOW-SCRIPTS
-LAYOUT_DIR      := build/layout
-LAYOUT_NETLIST  ?= build/synth/ldpc_dec.v
+LAYOUT_DIR      := $(BUILD_DIR)/layout
+LAYOUT_NETLIST  ?= $(BUILD_DIR)/synth/$(DESIGN_TOP).v
 LAYOUT_SDC      ?= $(LAYOUT_DIR)/layout.sdc
 LAYOUT_THREADS  ?= 4
 LAYPNR          ?= /usr/local/bin/laypnr
 FLOW_HOME       ?= /opt/orfs/flow
 
-LAYOUT_RESULTS  := $(abspath $(LAYOUT_DIR))/orfs/results/asap7/ldpc_dec/base
+LAYOUT_RESULTS  := $(abspath $(LAYOUT_DIR))/orfs/results/asap7/$(DESIGN_TOP)/base
 LAYOUT_PLATFORM := $(LAYOUT_DIR)/platform/config.mk
 LAYOUT_MEMORY   := $(LAYOUT_DIR)/fakeregfile_128x64.lib
 LAYOUT_CONFIG   := $(abspath flow/config.mk)
@@ -14,6 +14,7 @@ LAYOUT_CONFIG   := $(abspath flow/config.mk)
 # Synthesis is done already, so the flow is told that its own netlist and SDC are current.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  DESIGN_SETTINGS=$(abspath $(DESIGN_SETTINGS)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_THREADS) \
   LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -51,7 +52,7 @@ LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_pr
 LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl \
   $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
-$(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(LAYOUT_SCRIPTS)
+$(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(DESIGN_SETTINGS) $(LAYOUT_SCRIPTS)
 	rm -rf $(LAYOUT_RESULTS) $(abspath $(LAYOUT_DIR))/orfs/logs $(abspath $(LAYOUT_DIR))/orfs/reports
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -87,6 +88,7 @@ LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 
 LAYOUT_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/backend.mk) \
+  DESIGN_SETTINGS=$(abspath $(DESIGN_SETTINGS)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_THREADS) \
   LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -119,39 +121,39 @@ $(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_r
 # The DEF is written before extraction, which drops the router's patches, and the GDS is
 # streamed from the flow's results folder because the layer file finds the LEFs from there.
 # The GDS's build dates are cleared, so that the same layout gives the same checksum.
-final gds: $(LAYOUT_FINAL)/ldpc_dec.gds
+final gds: $(LAYOUT_FINAL)/$(DESIGN_TOP).gds
 
-$(LAYOUT_FINAL)/ldpc_dec.gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.tcl scripts/gds_dates.py
+$(LAYOUT_FINAL)/$(DESIGN_TOP).gds: $(LAYOUT_ROUTED) flow/finish.mk flow/final_report.tcl scripts/gds_dates.py
 	$(LAYOUT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(LAYOUT_FINAL)
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/ldpc_dec.def
-	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL)/ldpc_dec.odb
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/ldpc_dec.v
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_FINAL)/ldpc_dec.sdc
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/$(DESIGN_TOP).def
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL)/$(DESIGN_TOP).odb
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/$(DESIGN_TOP).v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_FINAL)/$(DESIGN_TOP).sdc
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/gds_dates.py $@
 
 # ECO
 # A round on the final database, in a flow variant of its own. Sign-off's parasitics are used
 # where its timing run left them. The repair is held to steps that change few cells.
-ECO_SIGNOFF ?= build/signoff/layout-timing
+ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/layout-timing
 ECO_ROUTE_ARGS ?=
-ECO_RESULTS  = $(abspath $(LAYOUT_DIR))/orfs/results/asap7/ldpc_dec/eco
+ECO_RESULTS  = $(abspath $(LAYOUT_DIR))/orfs/results/asap7/$(DESIGN_TOP)/eco
 ECO_FLOW     = $(LAYOUT_BACKEND) FLOW_VARIANT=eco
 
-eco: $(LAYOUT_ECO)/ldpc_dec.gds
+eco: $(LAYOUT_ECO)/$(DESIGN_TOP).gds
 
-$(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl scripts/gds_dates.py
+$(LAYOUT_ECO)/$(DESIGN_TOP).gds: $(LAYOUT_FINAL)/$(DESIGN_TOP).gds flow/eco.tcl scripts/gds_dates.py
 	rm -f $(ECO_RESULTS)/eco.status
 	$(ECO_FLOW) ECO_SOURCE=$(LAYOUT_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
 	  ECO_REPAIR_ARGS="-few_cells" ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
 	grep -qx pass $(ECO_RESULTS)/eco.status
 	$(ECO_FLOW) do-gds
 	mkdir -p $(LAYOUT_ECO)
-	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_ECO)/ldpc_dec.def
-	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_ECO)/ldpc_dec.odb
-	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_ECO)/ldpc_dec.v
-	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_ECO)/ldpc_dec.sdc
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_ECO)/$(DESIGN_TOP).def
+	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_ECO)/$(DESIGN_TOP).odb
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_ECO)/$(DESIGN_TOP).v
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_ECO)/$(DESIGN_TOP).sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/gds_dates.py $@
 
@@ -160,9 +162,9 @@ $(LAYOUT_ECO)/ldpc_dec.gds: $(LAYOUT_FINAL)/ldpc_dec.gds flow/eco.tcl scripts/gd
 # input driver, which the timing model would otherwise count into every arc.
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_MODES = func shift
-VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),ldpc_dec_$(mode)_slow.sdc ldpc_dec_$(mode)_fast.sdc)
-VIEW_FILES = ldpc_dec.gds ldpc_dec.lef ldpc_dec_slow.lib ldpc_dec_fast.lib ldpc_dec.v ldpc_dec.spef \
-  $(VIEW_SDCS) ldpc_dec_top.tcl
+VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode)_slow.sdc $(DESIGN_TOP)_$(mode)_fast.sdc)
+VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP)_slow.lib $(DESIGN_TOP)_fast.lib $(DESIGN_TOP).v \
+  $(DESIGN_TOP).spef $(VIEW_SDCS) $(DESIGN_TOP)_top.tcl
 
 # The mode SDCs are written back from a session on the final database at each corner, so that
 # they hold the port budgets as numbers against a register clock pin and need no other file.
@@ -178,37 +180,37 @@ $(VIEWS_DIR)/manifest.txt: VIEWS_FINAL = $(LAYOUT_FINAL)
 $(VIEWS_DIR)/manifest.txt: VIEWS_RESULTS = $(LAYOUT_RESULTS)
 $(VIEWS_DIR)/manifest.txt: VIEWS_VARIANT =
 $(VIEWS_DIR)/manifest.txt: VIEWS_CONSTRAINTS = constraints
-$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/ldpc_dec.gds constraints/func.sdc constraints/shift.sdc
+$(VIEWS_DIR)/manifest.txt: $(LAYOUT_FINAL)/$(DESIGN_TOP).gds constraints/func.sdc constraints/shift.sdc
 
-VIEWS_SCRIPTS = flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py scripts/check_views.py handoff/ldpc_dec_top.tcl
+VIEWS_SCRIPTS = flow/views.tcl flow/views_sdc.tcl scripts/abstract_reserve.py scripts/check_views.py handoff/$(DESIGN_TOP)_top.tcl
 
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_SCRIPTS)
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
-	grep -v '^set_driving_cell' $(VIEWS_CONSTRAINTS)/func.sdc > $(VIEWS_OUT)/ldpc_dec_views.sdc
+	grep -v '^set_driving_cell' $(VIEWS_CONSTRAINTS)/func.sdc > $(VIEWS_OUT)/$(DESIGN_TOP)_views.sdc
 	for corner in slow fast; do \
 	  $(LAYOUT_BACKEND) $(VIEWS_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_OUT)) \
-	    VIEW_SDC=$(abspath $(VIEWS_OUT))/ldpc_dec_views.sdc \
+	    VIEW_SDC=$(abspath $(VIEWS_OUT))/$(DESIGN_TOP)_views.sdc \
 	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
-	  test -s $(VIEWS_OUT)/ldpc_dec_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
+	  test -s $(VIEWS_OUT)/$(DESIGN_TOP)_$$corner.lib || { echo "views: no $$corner timing view"; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do for corner in slow fast; do \
 	  $(LAYOUT_BACKEND) $(VIEWS_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_OUT)) VIEW_MODE=$$mode \
 	    MODE_SDC=$(abspath $(VIEWS_CONSTRAINTS))/$$mode.sdc run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	    RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner; \
-	  test -s $(VIEWS_OUT)/ldpc_dec_$${mode}_$$corner.sdc || { echo "views: no $$mode SDC at $$corner"; exit 1; }; \
+	  test -s $(VIEWS_OUT)/$(DESIGN_TOP)_$${mode}_$$corner.sdc || { echo "views: no $$mode SDC at $$corner"; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_OUT)/ldpc_dec_full.lef $(VIEWS_OUT)/ldpc_dec.lef
-	rm $(VIEWS_OUT)/ldpc_dec_full.lef $(VIEWS_OUT)/ldpc_dec_views.sdc
-	cp $(VIEWS_FINAL)/ldpc_dec.gds $(VIEWS_FINAL)/ldpc_dec.v $(VIEWS_OUT)/
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/ldpc_dec.spef
-	cp handoff/ldpc_dec_top.tcl $(VIEWS_OUT)/
-	$(PYTHON) scripts/check_views.py --lef $(VIEWS_OUT)/ldpc_dec.lef \
-	  --lib $(VIEWS_OUT)/ldpc_dec_slow.lib $(VIEWS_OUT)/ldpc_dec_fast.lib \
-	  --top-script $(VIEWS_OUT)/ldpc_dec_top.tcl --tech-lef $(wildcard $(LAYOUT_DIR)/platform/lef/asap7_tech_*.lef) \
-	  --netlist $(VIEWS_OUT)/ldpc_dec.v --def $(VIEWS_FINAL)/ldpc_dec.def \
-	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/ldpc_dec_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
-	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/ldpc_dec_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
+	$(PYTHON) scripts/abstract_reserve.py $(VIEWS_OUT)/$(DESIGN_TOP)_full.lef $(VIEWS_OUT)/$(DESIGN_TOP).lef
+	rm $(VIEWS_OUT)/$(DESIGN_TOP)_full.lef $(VIEWS_OUT)/$(DESIGN_TOP)_views.sdc
+	cp $(VIEWS_FINAL)/$(DESIGN_TOP).gds $(VIEWS_FINAL)/$(DESIGN_TOP).v $(VIEWS_OUT)/
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/$(DESIGN_TOP).spef
+	cp handoff/$(DESIGN_TOP)_top.tcl $(VIEWS_OUT)/
+	$(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --lef $(VIEWS_OUT)/$(DESIGN_TOP).lef \
+	  --lib $(VIEWS_OUT)/$(DESIGN_TOP)_slow.lib $(VIEWS_OUT)/$(DESIGN_TOP)_fast.lib \
+	  --top-script $(VIEWS_OUT)/$(DESIGN_TOP)_top.tcl --tech-lef $(wildcard $(LAYOUT_DIR)/platform/lef/asap7_tech_*.lef) \
+	  --netlist $(VIEWS_OUT)/$(DESIGN_TOP).v --def $(VIEWS_FINAL)/$(DESIGN_TOP).def \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(DESIGN_TOP)_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(DESIGN_TOP)_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
 	cd $(VIEWS_OUT) && sha256sum $(VIEW_FILES) > manifest.txt
 
 # CHECKS AND PICTURE
@@ -220,17 +222,18 @@ FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
 FLOORPLAN_NETLIST ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 
 floorplan-check check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk $(DESIGN_SETTINGS) \
+	  --outline $(FLOORPLAN_OUTLINE) \
 	  --synth-netlist $(FLOORPLAN_NETLIST) --lef $(LAYOUT_LEFS) --sources $(LAYOUT_DIR)/power_sources.txt
 
 # The picture is of the release layout, or of an ECO's with PICTURE_FINAL naming its folder.
 PICTURE_FINAL ?= $(LAYOUT_FINAL)
 
-picture: $(PICTURE_FINAL)/ldpc_dec.gds
-	PICTURE_DEF=$(abspath $(PICTURE_FINAL))/ldpc_dec.def PICTURE_FULL=$(abspath $(PICTURE_FINAL))/ldpc_dec_routed_full.png \
+picture: $(PICTURE_FINAL)/$(DESIGN_TOP).gds
+	PICTURE_DEF=$(abspath $(PICTURE_FINAL))/$(DESIGN_TOP).def PICTURE_FULL=$(abspath $(PICTURE_FINAL))/$(DESIGN_TOP)_routed_full.png \
 	  PLATFORM_DIR=$(abspath $(LAYOUT_DIR))/platform QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(LAYOUT_THREADS) -exit $(abspath flow/picture.tcl)
-	convert $(PICTURE_FINAL)/ldpc_dec_routed_full.png -resize 800x -colors 64 $(PICTURE_FINAL)/ldpc_dec_routed.png
+	convert $(PICTURE_FINAL)/$(DESIGN_TOP)_routed_full.png -resize 800x -colors 64 $(PICTURE_FINAL)/$(DESIGN_TOP)_routed.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/orfs $(LAYOUT_DIR)/platform

@@ -4,12 +4,13 @@ SIM_THREADS   ?= 4
 SIM_SEED      ?= 1
 SIM_TIMEOUT   ?= 1800
 FLOW_HOME     ?= /opt/orfs/flow
-SIM_DIR       := build/own
+SIM_DIR       := $(BUILD_DIR)/own
 POPPY_OPTIONS  = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+DUT_DEFINE     = +define+TB_DUT=$(DESIGN_TOP)
 
 # The routed netlist is taken once it exists. NETLIST on the command line overrides it, while
 # the synthesis include's own default for NETLIST is ignored here.
-GATE_NETLIST := $(firstword $(wildcard build/layout/final/ldpc_dec.v) build/layout/placed.v)
+GATE_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/layout/final/$(DESIGN_TOP).v) $(BUILD_DIR)/layout/placed.v)
 SIM_NETLIST   = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(GATE_NETLIST))
 
 # CELL MODELS
@@ -36,10 +37,10 @@ SCAN_DIR = $(SIM_DIR)/scan
 
 scan-shift: $(SIM_CELLS)
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_shift.py trace --netlist $(SIM_NETLIST) --out $(SCAN_DIR) --seed $(SIM_SEED) \
+	$(PYTHON) scripts/scan_shift.py trace --top $(DESIGN_TOP) --netlist $(SIM_NETLIST) --out $(SCAN_DIR) --seed $(SIM_SEED) \
 	  || touch $(SCAN_DIR)/trace.failed
 	timeout $(SIM_TIMEOUT) $(POPPY) sim tests/scan/scan_shift_tb.sv $(SIM_GATE_FILES) -nospecify \
-	  --top scan_shift_tb $(POPPY_OPTIONS) +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/response.txt \
+	  --top scan_shift_tb $(POPPY_OPTIONS) $(DUT_DEFINE) +stimulus=$(SCAN_DIR)/stimulus.hex +response=$(SCAN_DIR)/response.txt \
 	  > $(SCAN_DIR)/sim.log 2>&1 || { tail -n 20 $(SCAN_DIR)/sim.log; exit 1; }
 	$(PYTHON) scripts/scan_shift.py check --chains $(SCAN_DIR)/chains.json --stimulus $(SCAN_DIR)/stimulus.hex \
 	  --response $(SCAN_DIR)/response.txt
@@ -58,14 +59,14 @@ xcheck-rtl:
 	@test -n "$(XCHECK_RTL_FILES)" || { echo "XCHECK_RTL_FILES is empty"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
 	timeout $(SIM_TIMEOUT) $(POPPY) sim tests/xprop/xprop_tb.sv $(XCHECK_RTL) rtl/models/fakeregfile_128x64.sv \
-	  tests/models/ICGx1_ASAP7_75t_R.sv --top xprop_tb $(POPPY_OPTIONS) > $(XCHECK_DIR)/rtl.log 2>&1; \
+	  tests/models/ICGx1_ASAP7_75t_R.sv --top xprop_tb $(POPPY_OPTIONS) $(DUT_DEFINE) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	  status=$$?; grep -v ': read \|: write ' $(XCHECK_DIR)/rtl.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^xprop: PASS' $(XCHECK_DIR)/rtl.log
 
 xcheck-netlist: $(SIM_CELLS)
 	mkdir -p $(XCHECK_DIR)
 	timeout $(SIM_TIMEOUT) $(POPPY) sim tests/xprop/xprop_tb.sv $(SIM_GATE_FILES) -nospecify \
-	  --top xprop_tb $(POPPY_OPTIONS) > $(XCHECK_DIR)/netlist.log 2>&1; \
+	  --top xprop_tb $(POPPY_OPTIONS) $(DUT_DEFINE) > $(XCHECK_DIR)/netlist.log 2>&1; \
 	  status=$$?; grep -v ': read \|: write ' $(XCHECK_DIR)/netlist.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^xprop: PASS' $(XCHECK_DIR)/netlist.log
 

@@ -13,8 +13,8 @@ RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*
 
 # SYNTHESIS
 PYTHON ?= python3
-SYNTH_DIR ?= build/synth
-SYNTH_TOP ?= ldpc_dec
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_TOP ?= $(DESIGN_TOP)
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_THREADS ?= 4
 MEMORY_LIB = $(SYNTH_DIR)/fakeregfile_128x64.lib
@@ -64,7 +64,7 @@ equiv: $(NETLIST) $(MEMORY_LIB)
 	@cd $(EQ_ROOT) && /usr/bin/time -f "eqcheck wall time %e s" eqcheck --config eq_$(EQ_NAME)/job.yaml \
 		> eq_$(EQ_NAME)/eqcheck.log 2>&1; status=$$?; tail -15 $(EQ_DIR)/eqcheck.log; exit $$status
 
-PLACED_NETLIST ?= build/layout/placed.v
+PLACED_NETLIST ?= $(BUILD_DIR)/layout/placed.v
 
 equiv-placed:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
