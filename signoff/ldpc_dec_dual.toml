@@ -1,13 +1,17 @@
-include = ["signoff/ldpc_dec_dual.limits.toml"]
+include = ["signoff/ldpc_dec_dual.limits.toml", "signoff/ldpc_dec_dual_power_sources.toml"]
 design = "design_dual.json"
+
+# A copy of a build can be judged with -D build=FOLDER while the flow goes on in its own.
+[vars]
+build = "build/dual"
 
 # The two clocks share their rising edges, axi_clk at half the rate of core_clk.
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/dual/synth/ldpc_dec_dual.v"
-def = "build/dual/layout/final/ldpc_dec_dual.def"
-gds = "build/dual/layout/final/ldpc_dec_dual.gds"
+synth = "$build/synth/ldpc_dec_dual.v"
+def = "$build/layout/final/ldpc_dec_dual.def"
+gds = "$build/layout/final/ldpc_dec_dual.gds"
 
 # MODES
 [[mode]]
@@ -24,7 +28,7 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "build/dual/synth/fakeregfile_128x64.lib", typical = "build/dual/synth/fakeregfile_128x64.lib", fast = "build/dual/synth/fakeregfile_128x64.lib" }
+lib = { slow = "$build/synth/fakeregfile_128x64.lib", typical = "$build/synth/fakeregfile_128x64.lib", fast = "$build/synth/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # STRUCTURE
@@ -62,7 +66,7 @@ mode = "func"
 # The layout is made with the build-time copy of the kit's technology LEF that drops M8, M9,
 # V7 and V8, so sign-off reads the same views.
 [platform]
-lef = ["build/dual/layout/platform/lef/asap7_tech_1x_201209.lef",
-       "build/dual/layout/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "build/dual/layout/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-       "build/dual/layout/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["$build/layout/platform/lef/asap7_tech_1x_201209.lef",
+       "$build/layout/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$build/layout/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$build/layout/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

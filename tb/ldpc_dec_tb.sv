@@ -1,3 +1,11 @@
+// DESIGN UNDER TEST
+`ifndef TB_DUT
+`define TB_DUT ldpc_dec
+`endif
+`ifndef TB_ITERATION_CYCLES
+`define TB_ITERATION_CYCLES 1054
+`endif
+
 module ldpc_dec_tb;
 
   timeunit 1ns;
@@ -33,8 +41,9 @@ module ldpc_dec_tb;
   localparam logic [64:0] ALL_BUT_CONVERGED = {1'b1, 64'hFFFF_FFFF_FFFF_FEFF};
 
   // PERF REGISTERS OF A DECODED FRAME
-  // With one unit an iteration takes 2 x (504 + 22 + 1) cycles.
-  localparam logic [31:0] ITERATION_CYCLES = 32'd1054;
+  // An iteration takes 2 x (issue span + 22 + 1) cycles. The issue span is 504 cycles with one
+  // unit (1,054 per iteration) and 252 with two (550), so a derivative top sets TB_ITERATION_CYCLES.
+  localparam logic [31:0] ITERATION_CYCLES = 32'(`TB_ITERATION_CYCLES);
   localparam logic [31:0] ROUND_TRIP_CYCLES = 32'd22;
   localparam logic [31:0] CHECK_INTERVAL_CYCLES = 32'd8;
 
@@ -91,7 +100,7 @@ module ldpc_dec_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  ldpc_dec dut (
+  `TB_DUT dut (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (core_rst_n),

@@ -1,4 +1,9 @@
 // Shift-mode testbench that applies one byte a cycle to the eight scan inputs and records the scan outputs.
+
+`ifndef TB_DUT
+`define TB_DUT ldpc_dec
+`endif
+
 module scan_shift_tb;
 
   timeunit 1ns;
@@ -26,7 +31,7 @@ module scan_shift_tb;
   logic s_axis_llr_tready, m_axis_dec_tvalid, m_axis_dec_tlast;
   logic s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq;
 
-  ldpc_dec dut (
+  `TB_DUT dut (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (1'b0),

@@ -1,4 +1,9 @@
 // Four-state testbench that resets both domains from an unknown start and checks that no control output is unknown under traffic.
+
+`ifndef TB_DUT
+`define TB_DUT ldpc_dec
+`endif
+
 module xprop_tb;
 
   timeunit 1ns;
@@ -65,7 +70,7 @@ module xprop_tb;
   logic irq;
   logic [7:0] scan_out;
 
-  ldpc_dec dut (
+  `TB_DUT dut (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (core_rst_n),
