@@ -113,6 +113,15 @@ breakdown:
 	$(PYTHON) scripts/cell_breakdown.py --top $(DESIGN_TOP) --netlist $(BREAKDOWN_NETLIST) --lef $(LAYOUT_LEFS) \
 	  --liberty $(ASAP7_SLOW_LIBS) $(LAYOUT_MEMORY) --power $(BREAKDOWN_POWER)
 
+# Placement picture with each unit in a colour of its own, for judging the floorplan. It reads
+# the placed DEF unless UNITS_DEF names another.
+UNITS_DEF ?= $(LAYOUT_DIR)/placed.def
+
+.PHONY: unit-picture
+
+unit-picture:
+	$(PYTHON) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_DIR)/$(DESIGN_TOP)_units.png
+
 test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
 
 # The two designs' checks run side by side, each at half of JOBS.

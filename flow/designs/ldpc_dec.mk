@@ -27,6 +27,11 @@ MACRO_ANCHOR_SOUTH = none
 # PLACEMENT
 PLACE_DENSITY = 0.46
 
+# MEMORY CLOCK TAPS
+# A tap may hang on the leaf net that clocks most of the bank's input registers or on one of the
+# three nets above it.
+MEMORY_CLOCK_LEVELS = 4
+
 # CLOCK GATES
 # Release 1.2 leaves the gates' sizes to the repairs.
 CLOCK_GATE_SLEW  =

@@ -27,6 +27,12 @@ MACRO_ANCHOR_SOUTH = 2 15.0
 # PLACEMENT
 PLACE_DENSITY = 0.56
 
+# MEMORY CLOCK TAPS
+# The tree is a level deeper than in ldpc_dec, and three memories came out 4 to 7 ps short of
+# the 30 ps lead at FF from the four nets nearest their registers' leaf, so a tap may hang one
+# level higher.
+MEMORY_CLOCK_LEVELS = 5
+
 # CLOCK GATES
 # A gate gets the smallest LVT cell that holds its output slew to 40 ps at SS, as the tree's
 # own buffers do, and keeps it through the repairs.
