@@ -496,8 +496,8 @@ def check_scan(report, design, lef_pins, chains):
         enable_nets.add((net, inverted))
         for component, pin in design.nets.get(net, []):
             master = masters.get(component, "")
-            if re.match(r"^(BUF|HB|INV)", master) and pin == "A":
-                pending.append((pin_net.get((component, "Y")), inverted != master.startswith("INV")))
+            if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
+                pending.append((pin_net.get((component, "Y")), inverted != master.startswith(("INV", "CKINV"))))
     gates = sorted(name for name, master in masters.items() if master.startswith("ICG"))
     off_scan = [name for name in gates if (pin_net.get((name, "SE")), False) not in enable_nets]
     report.line("clock gate test enables", gates and not off_scan,
