@@ -7,6 +7,7 @@ from pathlib import Path
 
 LINE = re.compile(r"^final memory clock: (?:\S+[./])?(u_(?:sym|msg)_bank_\d+)[./]u_mem\s+(slow|fast) pin\s+(-?[\d.]+) ps, input registers\s+"
                   r"(-?[\d.]+) ps \((-?[\d.]+) to (-?[\d.]+)\), lead\s+(-?[\d.]+) ps$")
+SUMMARY = re.compile(r"^final memory clock: (slow|fast) pins ")
 MEMORIES = [f"u_msg_bank_{i}" for i in range(2)] + [f"u_sym_bank_{i}" for i in range(12)]
 
 
@@ -20,7 +21,7 @@ def main():
 
     leads = {}
     for line in args.log.read_text().splitlines():
-        if line.startswith("final memory clock: "):
+        if line.startswith("final memory clock: ") and not SUMMARY.match(line):
             match = LINE.match(line.rstrip())
             if match is None:
                 sys.exit(f"memory leads: FAIL: unparsed line '{line.strip()}'")
