@@ -1,12 +1,12 @@
 include = ["signoff/ldpc_dec_dual.limits.toml", "signoff/ldpc_dec_dual_power_sources.toml"]
 design = "design_dual.json"
 
+# The two clocks share their rising edges, axi_clk at half the rate of core_clk.
+related_clocks = [["core_clk", "axi_clk"]]
+
 # A copy of a build can be judged with -D build=FOLDER while the flow goes on in its own.
 [vars]
 build = "build/dual"
-
-# The two clocks share their rising edges, axi_clk at half the rate of core_clk.
-related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "$build/synth/ldpc_dec_dual.v"
