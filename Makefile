@@ -5,7 +5,7 @@ JOBS ?= 4
 # DESIGNS
 # Each design's name, outline, build folder and check bounds stand in its settings file. A
 # target works on DESIGN; make signoff and make ci take both.
-DESIGNS ?= ldpc_dec ldpc_dec_dual
+DESIGNS ?= ldpc_dec_dual ldpc_dec
 DESIGN ?= ldpc_dec
 DESIGN_SETTINGS = flow/designs/$(DESIGN).mk
 include $(DESIGN_SETTINGS)
@@ -155,7 +155,7 @@ SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-che
 SIGNOFF_ARGS ?=
 
 # The designs are built and signed off one after the other, because the derivative's sign-off
-# needs most of the machine's memory. SIGNOFF_JOBS sets each design's parallel sign-off tools.
+# needs most of the machine's memory. The derivative goes first, as the longer of the two. SIGNOFF_JOBS sets each design's parallel sign-off tools.
 signoff:
 	status=0; \
 	for design in $(DESIGNS); do \

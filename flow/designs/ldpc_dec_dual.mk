@@ -47,3 +47,8 @@ SIGNOFF_JOBS = 4
 # CHECKS
 # Hold-repair cells scaled from release 1.2's 1,632 by the registers (21,057 against 12,283).
 HOLD_CELL_LIMIT = 2800
+
+# LAYOUT THREADS
+# The derivative's layouts were taken at eight threads. A layout repeats exactly only at the same
+# thread count, so the count is pinned here; ldpc_dec keeps the four of its releases.
+LAYOUT_THREADS = 8
