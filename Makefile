@@ -14,7 +14,7 @@ include $(DESIGN_SETTINGS)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci ci-design signoff-design test model-test cases-check cnu-test feed-test syndrome-order mutant-tests bench-ci early signoff clean
+.PHONY: all ci ci-design signoff-design test model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order mutant-tests bench-ci early signoff clean
 
 all: place
 
@@ -33,6 +33,17 @@ cnu-test:
 
 feed-test:
 	FEED_BUILD=build/feed-test bash tests/feed/run.sh
+
+# The memory wrapper's strobes, the check-node unit's output hold and the top's round-trip and
+# drop figures, each the test of a mutant that the sign-off draw left alive.
+bank-test:
+	BANK_BUILD=build/bank-test bash tests/bank/run.sh
+
+hold-test:
+	HOLD_BUILD=build/hold-test bash tests/hold/run.sh
+
+top-test:
+	for design in $(DESIGNS); do TOP_DESIGN=$$design TOP_BUILD=build/top-test/$$design bash tests/top/run.sh || exit 1; done
 
 # The testbench's runs with a checker bound into the check-node unit, in RTL simulation only.
 syndrome-order:
@@ -122,7 +133,7 @@ UNITS_DEF ?= $(LAYOUT_DIR)/placed.def
 unit-picture:
 	$(PYTHON) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_DIR)/$(DESIGN_TOP)_units.png
 
-test: model-test cases-check cnu-test feed-test syndrome-order four-state-tests
+test: model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order four-state-tests
 
 # The two designs' checks run side by side, each at half of JOBS.
 ci: test mutant-tests

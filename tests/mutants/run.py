@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 # MUTANTS
 # Each edit reproduces one change of the sign-off draw, or a bad input of a project check, on a copy
 # of rtl/. The old text must stand exactly once on the given line, so an RTL change stops the run.
+# An entry of "also" edits the same file, or the file it names first.
 MUTANTS = {
     "draw-13": {
         "file": "cnu.sv", "line": 147,
@@ -52,6 +53,41 @@ MUTANTS = {
         "test": "order", "expect": r"SYNDROME ORDER check \d+: slot",
         "about": "duplicate removal keeps every grid entry",
     },
+    "dual-18": {
+        "file": "event_pulse.sv", "line": 15,
+        "old": "pulse <= first | (event_in & rst_n);", "new": "pulse <= first | (event_in & (rst_n | MUTATED));",
+        "test": "top", "expect": r"MISMATCH reset drop.*FRAMES_DROPPED rose by \d+, expected 1",
+        "about": "dropped-event pulse: rst_n stuck at 1 in the pulse term",
+        "also": [(2, "module event_pulse (", "module event_pulse #(parameter bit MUTATED = 1'b0) ("),
+                 ("ldpc_dec.sv", 509, "event_pulse u_dropped_pulse (",
+                  "event_pulse #(.MUTATED(1'b1)) u_dropped_pulse (")],
+    },
+    "dual-94": {
+        "file": "ram_1r1w_128x64.sv", "line": 28,
+        "old": "read_enable_q <= read_enable;", "new": "read_enable_q <= 1'b1;",
+        "test": "bank", "expect": r"MISMATCH at \d+: read strobe 1, write strobe [01], expected 0",
+        "about": "read_enable_q stuck at 1, in every bank of the copy",
+        "also": [(25, "read_enable_q <= 1'b0;", "read_enable_q <= 1'b1;")],
+    },
+    "dual-99": {
+        "file": "cnu.sv", "line": 184,
+        "old": "if (stage[CNU_LATENCY-1]) begin", "new": "if (!stage[CNU_LATENCY-1]) begin",
+        "test": "hold", "expect": r"MISMATCH at \d+: check_ok changed from [01] to [01] outside the write-back",
+        "about": "stage[17] inverted as the load condition of check_ok, in every unit of the copy",
+    },
+    "dual-105": {
+        "file": "sched.sv", "line": 261,
+        "old": "unit0_write_marker <= wb_valid[0];", "new": "unit0_write_marker <= 1'b1;",
+        "test": "top", "expect": r"MISMATCH round trip: PERF_ROUND_TRIP after frame 0 \d+, expected 22",
+        "about": "unit0_write_marker stuck at 1",
+        "also": [(256, "unit0_write_marker <= 1'b0;", "unit0_write_marker <= 1'b1;")],
+    },
+    "dual-108": {
+        "file": "cnu.sv", "line": 174,
+        "old": "(|stage[15:8])", "new": "(|stage[15:8] || j == 10)",
+        "test": "hold", "expect": r"MISMATCH at \d+: write-back word 10 changed from \w+ to \w+ outside the merge",
+        "about": "lane 10: merge stuck at 1, in every unit of the copy",
+    },
 }
 
 
@@ -67,12 +103,16 @@ def make_copy(name, folder):
     mutant = MUTANTS[name]
     rtl = folder / "rtl"
     shutil.copytree(ROOT / "rtl", rtl)
-    target = rtl / mutant["file"]
-    edit(target, mutant["line"], mutant["old"], mutant["new"])
-    for line, old, new in mutant.get("also", []):
-        edit(target, line, old, new)
-    diff = subprocess.run(["diff", "-u", str(ROOT / "rtl" / mutant["file"]), str(target)],
-                          capture_output=True, text=True).stdout
+    edit(rtl / mutant["file"], mutant["line"], mutant["old"], mutant["new"])
+    files = [mutant["file"]]
+    for extra in mutant.get("also", []):
+        file = extra[0] if len(extra) == 4 else mutant["file"]
+        line, old, new = extra[-3:]
+        edit(rtl / file, line, old, new)
+        if file not in files:
+            files.append(file)
+    diff = "".join(subprocess.run(["diff", "-u", str(ROOT / "rtl" / file), str(rtl / file)],
+                                  capture_output=True, text=True).stdout for file in files)
     (folder / "mutant.diff").write_text(diff)
     return rtl
 
@@ -84,6 +124,12 @@ def command(test, rtl, folder):
         return ["bash", "tests/feed/run.sh"], {"FEED_RTL": str(rtl), "FEED_BUILD": str(folder / "feed")}
     if test == "order":
         return [sys.executable, "tests/order/run.py", "--rtl", str(rtl), "--build", str(folder / "order")], {}
+    if test == "bank":
+        return ["bash", "tests/bank/run.sh"], {"BANK_RTL": str(rtl), "BANK_BUILD": str(folder / "bank")}
+    if test == "hold":
+        return ["bash", "tests/hold/run.sh"], {"HOLD_RTL": str(rtl), "HOLD_BUILD": str(folder / "hold")}
+    if test == "top":
+        return ["bash", "tests/top/run.sh"], {"TOP_RTL": str(rtl), "TOP_BUILD": str(folder / "top")}
     raise ValueError(test)
 
 
