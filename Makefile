@@ -50,8 +50,10 @@ syndrome-order:
 	$(PYTHON) tests/order/run.py --build build/syndrome-order --jobs 4
 
 # Each mutant is applied to a copy of rtl/ under build/, and the test named for it must fail.
+# MUTANT_JOBS mutants run side by side, each building with four threads.
+MUTANT_JOBS ?= 3
 mutant-tests:
-	$(PYTHON) tests/mutants/run.py --build build/mutant-tests
+	$(PYTHON) tests/mutants/run.py --build build/mutant-tests --jobs $(MUTANT_JOBS)
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench-ci:

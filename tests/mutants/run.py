@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -137,27 +138,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="mutants to run (default: all)")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "mutant-tests")
+    parser.add_argument("--jobs", type=int, default=1, help="mutants run side by side")
     arguments = parser.parse_args()
 
     names = arguments.names or list(MUTANTS)
-    missed = 0
-    for name in names:
-        mutant = MUTANTS[name]
-        folder = (arguments.build / name).resolve()
-        if folder.exists():
-            shutil.rmtree(folder)
-        folder.mkdir(parents=True)
-        rtl = make_copy(name, folder)
-        program, variables = command(mutant["test"], rtl, folder)
-        start = time.monotonic()
-        result = subprocess.run(program, cwd=ROOT, env={**os.environ, **variables},
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        seconds = time.monotonic() - start
-        (folder / "test.log").write_text(result.stdout)
+    unknown = [name for name in names if name not in MUTANTS]
+    if unknown:
+        sys.exit(f"mutant tests: unknown mutant {', '.join(unknown)}")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        results = list(pool.map(lambda name: run_one(name, arguments.build), names))
 
-        # Only the test's own verdict counts, so a copy that fails to build is not taken as caught.
-        found = re.findall(f".*{mutant['expect']}.*", result.stdout)
-        caught = result.returncode != 0 and bool(found)
+    # The lines are printed in the table's order, whatever order the runs ended in.
+    missed = 0
+    for name, caught, seconds, found in results:
+        mutant = MUTANTS[name]
         missed += not caught
         verdict = "caught" if caught else "MISSED"
         print(f"{name:18s} {mutant['file']}:{mutant['line']:<4d} {mutant['test']:6s} {verdict:7s} {seconds:5.0f} s  "
@@ -168,6 +162,26 @@ def main():
     print(f"mutant tests: {len(names) - missed} passed, {missed} failed")
     if missed:
         sys.exit(1)
+
+
+def run_one(name, build):
+    mutant = MUTANTS[name]
+    folder = (build / name).resolve()
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    rtl = make_copy(name, folder)
+    program, variables = command(mutant["test"], rtl, folder)
+    start = time.monotonic()
+    result = subprocess.run(program, cwd=ROOT, env={**os.environ, **variables},
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    seconds = time.monotonic() - start
+    (folder / "test.log").write_text(result.stdout)
+
+    # Only the test's own verdict counts, so a copy that fails to build is not taken as caught.
+    found = re.findall(f".*{mutant['expect']}.*", result.stdout)
+    caught = result.returncode != 0 and bool(found)
+    return name, caught, seconds, found
 
 
 if __name__ == "__main__":
