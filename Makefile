@@ -143,8 +143,9 @@ ci: test mutant-tests
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(DESIGNS)) JOBS=$$(( $(JOBS) / 2 )) || status=1; \
 	exit $$status
 
+# Each design's steps run in order, since each reads what the one before it wrote.
 ci-%:
-	$(MAKE) --no-print-directory DESIGN=$* ci-design
+	$(MAKE) --no-print-directory -j 1 DESIGN=$* ci-design
 
 ci-design: bench-ci place-ci equiv-placed early floorplan-check power-sources-check
 
