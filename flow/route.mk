@@ -10,6 +10,8 @@ export MEMORY_CLOCK_LEAD_MAX    = 47
 export MEMORY_CLOCK_STRONG_BUFFERS = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MEMORY_CLOCK_TRIM_BUFFERS = BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export RECOVER_SETUP_MARGIN     = 20
+# Set in the design's settings: 1 repairs design rules and setup again after the scan restitch.
+export ROUTE_REPAIR_AFTER_SCAN
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so both repairs find nothing. They are kept so that the

@@ -146,6 +146,19 @@ route_changes {
 }
 scene_slacks grt_scan
 
+# DESIGN RULES AND SETUP AFTER THE RESTITCH
+# The restitch loads each chain flop's output with another scan input, and the chain's last flop
+# with the scan-out gate at the south pins. Where a design's settings set ROUTE_REPAIR_AFTER_SCAN,
+# design rules and setup are repaired again here. ldpc_dec leaves it unset, so that its layout
+# and views stay those of release 1.2, whose sign-off found no slew or setup miss.
+if {[info exists ::env(ROUTE_REPAIR_AFTER_SCAN)] && $::env(ROUTE_REPAIR_AFTER_SCAN) eq "1"} {
+  route_changes {
+    repair_design_helper
+    repair_timing_helper -setup
+  }
+  scene_slacks grt_scan_repaired
+}
+
 # AREA AND POWER RECOVERY
 # Cells on paths with slack to spare are sized down, and buffers that setup repair no longer
 # needs are taken out, while setup keeps RECOVER_SETUP_MARGIN at the slow corner for the

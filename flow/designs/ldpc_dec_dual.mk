@@ -52,3 +52,11 @@ HOLD_CELL_LIMIT = 2800
 # The derivative's layouts were taken at eight threads. A layout repeats exactly only at the same
 # thread count, so the count is pinned here; ldpc_dec keeps the four of its releases.
 LAYOUT_THREADS = 8
+
+# REPAIR AFTER THE SCAN RESTITCH
+# The chains are stitched again on the global routes, which loads each chain flop's output with a
+# new scan input and the chain's last flop with the scan-out gate at the south pins. In the
+# derivative this took setup on the global routes from +23.1 to -15.6 ps, and left the last flop of
+# chain 6 with 366 ps of slew against the limit of 320 ps, so design rules and setup are repaired
+# once more after the restitch.
+ROUTE_REPAIR_AFTER_SCAN = 1
