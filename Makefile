@@ -14,7 +14,7 @@ include $(DESIGN_SETTINGS)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci ci-design signoff-design test model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order mutant-tests bench-ci early signoff clean
+.PHONY: all ci tests-ci ci-design signoff-design test model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order mutant-tests bench-ci early signoff clean
 
 all: place
 
@@ -137,11 +137,14 @@ unit-picture:
 
 test: model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order four-state-tests
 
-# The two designs' checks run side by side, each at half of JOBS.
-ci: test mutant-tests
+# The unit tests and the two designs' checks run side by side, each design at half of JOBS.
+ci:
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(DESIGNS)) JOBS=$$(( $(JOBS) / 2 )) || status=1; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse tests-ci $(addprefix ci-,$(DESIGNS)) JOBS=$$(( $(JOBS) / 2 )) || status=1; \
 	exit $$status
+
+tests-ci:
+	$(MAKE) --no-print-directory -j 1 test mutant-tests
 
 # Each design's steps run in order, since each reads what the one before it wrote.
 ci-%:
