@@ -14,7 +14,7 @@ include $(DESIGN_SETTINGS)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci tests-ci ci-design signoff-design test model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order mutant-tests bench-ci early signoff clean
+.PHONY: all ci tests-ci ci-design signoff-design test model-test cases-check cnu-test feed-test bank-test hold-test top-test drc-windows-test syndrome-order mutant-tests bench-ci early signoff clean
 
 all: place
 
@@ -41,6 +41,11 @@ bank-test:
 
 hold-test:
 	HOLD_BUILD=build/hold-test bash tests/hold/run.sh
+
+# The DRC window script against clips that the test draws: few vias in a neighbour's margin, and
+# wiring across two windows.
+drc-windows-test:
+	$(PYTHON) tests/drc_windows/run.py --build build/drc-windows-test
 
 top-test:
 	for design in $(DESIGNS); do TOP_DESIGN=$$design TOP_BUILD=build/top-test/$$design bash tests/top/run.sh || exit 1; done
@@ -135,7 +140,7 @@ UNITS_DEF ?= $(LAYOUT_DIR)/placed.def
 unit-picture:
 	$(PYTHON) scripts/unit_picture.py --def $(UNITS_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_DIR)/$(DESIGN_TOP)_units.png
 
-test: model-test cases-check cnu-test feed-test bank-test hold-test top-test syndrome-order four-state-tests
+test: model-test cases-check cnu-test feed-test bank-test hold-test top-test drc-windows-test syndrome-order four-state-tests
 
 # The unit tests and the two designs' checks run side by side, each design at half of JOBS.
 ci:
