@@ -13,7 +13,9 @@ the specification carries the fixes. Rows 25 to 28 come from a review of commit 
 33 are runs of the testbench of release 1.1, which ECO 1 patched and which is now the locked
 testbench, on the RTL of release 1.1. Rows 35 to 38 come from a review of the release 1.2 plan, a
 respin of the 1.1 function with power and area recovered, and rows 39 to 44 are the hazards of that
-respin.
+respin. Rows 45 to 48 come from a review of release 1.2, rows 49 to 53 from a review of the plan of
+the two-unit derivative ``ldpc_dec_dual`` (release 2.0), and rows 54 to 58 are the hazards of the
+derivative.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -380,7 +382,7 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - Clock gates move registers from multiplexed enables to gated clocks, which sign-off's
        equivalence must follow, and change the activity that power is judged on.
      - medium
-     - Synthesis writes the gating hints; eqcheck takes gates as enables. Sign-off's gate-level
+     - Synthesis writes the gating hints; the equivalence check takes gates as enables. Sign-off's gate-level
        workload gives the gated clocks' activity.
      - ``make equiv`` and ``make equiv-placed`` (CI); sign-off equiv, rtl, gatesim and power
      - Passes in release 1.2 (1e66450).
@@ -416,6 +418,150 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        layout of run J: every hold uncertainty is 8 ps, the inter-clock ones included. The views'
        SDCs are written from ``constraints/`` in sessions of their own.
      - Passes (run J of runs/2026-12-22-respin-layouts.rst).
+   * - 45
+     - The DRC seeds of the release 1.2 record were picked with a prediction of sign-off's draw,
+       built outside the project from the sign-off command's installed source. The command is not
+       read, copied or predicted.
+     - high
+     - From release 2.0 a DRC record holds the default draw and ``--seed 1``, ``--seed 2`` and so on
+       in order, as many as time allows, and lists the windows that were drawn and those that were
+       not. The 1.2 record carries a correction: its seed choice and its description of how the draw
+       weighs windows came from that reading and are withdrawn.
+     - The DRC section of runs/2026-12-23-release-2.0.rst
+     - Done in the 2.0 record: the default draw and ``--seed 1`` of the derivative (148 of 408
+       windows, clean, 260 not checked) and the default draw of ``ldpc_dec``; ``--seed 2`` was
+       stopped unfinished.
+   * - 46
+     - ``scripts/drc_windows.py`` named a clip's window by a vote of its vias, which named window
+       3,11 of the 1.0 and 1.1 clips as 2,11: a clip holds wiring up to 0.6 um outside its window,
+       and a clip with few vias can have most of them in that margin.
+     - medium
+     - The window is named from the clip's own extent: the smallest box that every wire and via
+       reaches into must fit exactly one window grown by 0.6 um, or the script fails (42fc179).
+     - ``make drc-windows-test`` (in ``make test``): a drawn clip of window 3,11 of the
+       derivative's die with three of its four vias in the margin inside 2,11 must be named 3,11,
+       and a clip with wiring across two windows must fail. The via-vote version of d3911a3 names
+       the first 2,11 and passes the second, so the test fails on it.
+     - Passes (ebebb32).
+   * - 47
+     - The route stage logged its memory tap choice under the label of the tree stage, so a log
+       reader could not tell the two choices apart.
+     - low
+     - The tap script labels its lines with the stage that runs it (``cts memory tap:`` and ``grt
+       memory tap:``), and the route stage's trims likewise.
+     - The layout logs of the release 2.0 run (``4_1_cts.log``, ``5_1_grt.log``) of both designs
+     - Passes in release 2.0 (70dc59e).
+   * - 48
+     - The tree stage sized many clock gates up (ICGx8DC, some SLVT), so the 300 gates of release 1.2
+       take 0.71 mW.
+     - medium
+     - Read on run 1 of the derivative: the repair sizes gates with every other cell, both where
+       their registers launch paths with little slack and where their load needs no more than x2.
+       In the derivative each gate gets the smallest LVT ICG that holds its output slew to 40 ps at
+       SS and is kept from the repairs. ``ldpc_dec`` keeps 1.2's gates, because its views must not
+       change.
+     - runs/2026-12-23-dual-layouts.rst (runs 1 and 2); the gate power of the derivative's release
+       layout (``make breakdown``)
+     - The derivative's 473 gates, all LVT, take 0.89 mW (1.9 uW a gate) on its release layout
+       (70dc59e), against 0.71 mW for the 310 gates of ``ldpc_dec`` (2.3 uW a gate). Open for
+       ``ldpc_dec``, whose gates stay as released.
+   * - 49
+     - Adding the derivative's defines to the locked testbench breaks the lock for both designs.
+     - high
+     - The testbench left the lock for this job (the lock's ``tb/pending``). It takes two defines,
+       the top and the expected iteration cycles, with defaults ``ldpc_dec`` and 1,054; nothing else
+       changed.
+     - ``signoff run --only lock,design,bench`` on both configurations (in ``make ci``); the twelve
+       ``ldpc_dec`` run logs of sign-off's bench with the testbench of d3911a3 and of the release
+       commit, compared line by line
+     - Passes. The twelve logs differ only in the line number of ``$finish`` and Verilator's wall
+       time lines (runs/2026-12-23-release-2.0.rst).
+   * - 50
+     - 1.x's placement density, 0.46, is below the derivative's own fill of its free area (about
+       0.52) and would stop the placer, and a fill over 1.x's had never been routed.
+     - high
+     - The derivative's density is 0.56, from its own free area (specification, Floorplan of the
+       derivative). The outline was judged at global route and on detailed routes before it was
+       frozen.
+     - The derivative's first global and detailed routes (runs/2026-12-23-dual-layouts.rst) and the
+       release layout
+     - Passes: every layout of the derivative routed with no detailed-route violation; the release
+       layout's global route ended with 18 gcell edges over the router's adjusted capacity, all with free tracks.
+   * - 51
+     - The plan's first outline, 235.008 x 164.160 um, is 2.3% over 1.4:1 and breaks the 2% rule.
+     - medium
+     - Die 233.280 x 164.160 um (1.421:1), core 228.960 x 159.840 um, set in the derivative's
+       settings and held exactly by the floorplan check.
+     - ``make floorplan-check`` on the derivative's placement, in ``make ci`` and in ``make signoff``
+     - Passes in release 2.0 (70dc59e): 50.5% at the start.
+   * - 52
+     - The shared scripts held 1.x's constants (outline, hold-cell bound, cell name of the views,
+       linked top, log folder), so each would fail on the derivative or pass on the wrong design.
+     - high
+     - Every script takes the design and cell name, outline, bounds and build folder from the
+       design's settings file (``flow/designs/``). The derivative's hold-cell bound is 2,800.
+     - Every project check run on both layouts by ``make signoff``
+     - Passes in release 2.0 (70dc59e): every project check passed on both layouts in one
+       ``make signoff``.
+   * - 53
+     - The plan's IR estimate scaled 1.2's drop by the height and gave 9 mV; a band model gives about
+       11.4 mV, and a top given 12 mV would pass 21 mV in total.
+     - high
+     - The block's share is 1.5% (10.5 mV per rail, a goal of the derivative's limits), and the
+       integration notes give the top its share from the measured drop.
+     - Sign-off's IR figures per rail on the derivative; doc/integration.rst
+     - Passes in release 2.0 (70dc59e): VDD 7.61 mV, VSS 7.81 mV against 10.5 mV, with 1.x's
+       straps; the top keeps 13.19 mV (doc/integration.rst).
+   * - 54
+     - A trim buffer in front of a memory that leads by too much adds its own delay and slew: the
+       memory's two clock pins take 50 fF, and a BUFx2 took one lead from 48.6 to -11.3 ps at FF.
+     - high
+     - A memory over 47 ps gets the weaker tap buffer (BUFx10, BUFx8, BUFx6f or BUFx4) that brings
+       its lead closest to 42 ps, and no buffer is added.
+     - ``make memory-leads`` (30 to 50 ps at FF) on the derivative's release layout; sign-off hold
+     - Passes in release 2.0 (70dc59e): four taps weakened on the global routes (BUFx8 twice,
+       BUFx4 twice), every lead at FF within 31.4 to 44.5 ps.
+   * - 55
+     - The derivative's tree is a level deeper than that of ``ldpc_dec`` (insertion 322 against
+       254 ps at SS), so taps on the four nets nearest the leaf came 25 ps late for three memories.
+     - medium
+     - A tap may hang on the fifth net up (``MEMORY_CLOCK_LEVELS = 5``), and the route stage weakens
+       taps that then lead by too much.
+     - ``make memory-leads`` on the derivative; sign-off setup and hold at both corners
+     - Passes in release 2.0 (70dc59e): leads 31.4 to 44.5 ps at FF; sign-off setup +63.8 ps
+       at SS, hold +2.6 ps at FF.
+   * - 56
+     - The units are placed freely and interleave bank by bank across the band, rather than split
+       into halves, so a unit's lanes spread over the whole band and the check banks sit far from
+       some of their lanes.
+     - medium
+     - No regions: the global routes showed no overflow and the detailed routes no violation, and
+       setup closed. The picture with each unit in its own colour is kept in the records.
+     - ``make unit-picture``; the global-route overflow and sign-off setup of the release layout
+     - Passes in release 2.0 (70dc59e): 18 gcell edges over the adjusted capacity, all with
+       free tracks, no detailed-route violation, setup +63.8 ps. No region was tried, so what one
+       would gain is not known.
+   * - 57
+     - The sign-off draw of mutants on the derivative leaves 18, 94, 99, 105 and 108 alive: a
+       dropped-event pulse, a memory read strobe, two check-node output holds and the round-trip
+       marker, none of which the testbench sees at the ports.
+     - medium
+     - Unit tests of the memory wrapper (``tests/bank``), of the check-node unit's output hold
+       (``tests/hold``) and of the top's round trip and drop count (``tests/top``) catch each on a
+       mutated copy of the RTL. Sign-off's score counts only its own testbench, so they stay
+       survivors there.
+     - ``make mutant-tests`` (11 of 11 caught) and ``make test``, in ``make ci``
+     - Passes (70dc59e).
+   * - 58
+     - At about 120,000 placed cells the derivative's sign-off could run out of the machine's 48 GB,
+       and a layout repeats exactly only at a fixed thread count.
+     - medium
+     - The derivative's sign-off runs four tools at once and alone; the designs are signed off one
+       after the other. Its layout threads are pinned at eight in its settings.
+     - The memory in use during the release run's sign-off of the derivative, sampled every 20 s
+     - Measured: during the release run's sign-off of the derivative the machine's memory in
+       use peaked at 26.8 of 47 GB, with a DRC draw of the derivative running beside it; the first
+       sign-off of the derivative, beside the CI run and a layout, peaked at 29.5 GB.
 
 Tests and runs
 ==============
@@ -448,13 +594,20 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
        are the stored message, in non-decreasing cost, with distinct gf values in the slots whose
        tag is not 15 (31,373 checks)
      - passes in both simulators
+   * - ``tests/bank``, ``tests/hold``, ``tests/top``
+     - the memory wrapper's registered strobes and read data against a reference (5,738 cycles); the
+       check-node unit's outputs held outside the cycles that load them, over the model's trace
+       (54,971 checks); and the top's round trip with a frame loading behind and its drop count
+       around a core reset, on both designs
+     - pass (``make test``)
    * - ``make mutant-tests``
-     - copies of the RTL with the sign-off survivors 13, 17, 26 and 98 and two bad selections, each
-       of which the test named for it must fail
-     - all 6 caught
+     - copies of the RTL with the sign-off survivors 13, 17, 26 and 98 of ``ldpc_dec``, the
+       survivors 18, 94, 99, 105 and 108 of ``ldpc_dec_dual`` and two bad selections, each of which
+       the test named for it must fail
+     - all 11 caught
    * - +test=workload
-     - 16 frames back to back, bit-exact, the PERF registers against 1,054, 22 and 8 cycles, and
-       throughput
+     - 16 frames back to back, bit-exact, the PERF registers against 1,054 (550 with two units), 22
+       and 8 cycles, and throughput
      - passes
    * - +test=reset_core, +test=reset_axi
      - a reset of each domain alone, the aborted status beat, registers and events around it

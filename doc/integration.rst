@@ -344,6 +344,143 @@ register whose clock arrival lies at the mean of the block's registers (``-refer
 register is chosen at each corner, which is why each corner has a file of its own. The SDC files
 describe the block alone; at the top, the timing models stand in for the block.
 
+The two-unit derivative ldpc_dec_dual
+=====================================
+
+Release 2.0 adds ``ldpc_dec_dual``, the same decoder with two check-node units, as a block of its
+own: 550 cycles an iteration and 1,988 Mbit/s on the workload, against 1,054 cycles and
+1,043 Mbit/s. ``ldpc_dec`` stays as released in 1.2; a chip takes either block. Everything in the
+sections above holds for the derivative with the differences below. Its figures come from ``make
+signoff`` and ``signoff run --release`` on one clean checkout of commit 70dc59e
+(``runs/2026-12-23-release-2.0.rst``).
+
+Instantiation and placement
+---------------------------
+
+The module is ``ldpc_dec_dual``, with the ports, directions, clocks, resets, port timing and
+register map of ``ldpc_dec`` (``rtl/ldpc_dec_dual.sv`` instantiates ``ldpc_dec`` with
+``N_CNU = 2``). The pins keep their sides and layers: 99 on the west edge and 67 on the east edge on
+M4, and 128 at the south centre on M5. Their positions are new; the pin map generated from the
+derivative's abstract is ``pin_map_dual.rst``, and ``make pin-map-check`` holds it to the delivered
+abstract.
+
+* The die is 233.280 x 164.160 um (38,295 um2), the core inset 2.16 um on every side.
+* Orientation R0 only, the origin on a multiple of 0.192 um in x and 0.270 um in y, and top cells
+  1.08 um clear of the outline, as for ``ldpc_dec`` (``ldpc_dec_dual_orient``, ``_x_step``,
+  ``_y_step`` and ``_halo`` in ``ldpc_dec_dual_top.tcl``).
+* The M7 reserve follows the same rule: the top routes over the block on every third M7 track, at
+  x = 0.016 + 0.192 m um (m = 0 to 1,214, the last at 233.104 um), and the block holds no M7 or V6
+  shape within 48 nm of these centres, nor of the next one at 233.296 um. The abstract cuts its M7
+  blockage into 1,215 strips, and ``make views`` and ``make gds-check`` hold the reserve as for
+  ``ldpc_dec``.
+
+Clocks
+------
+
+Sign-off's mean rising-edge arrival at the registers that meet the ports, from the clock pin:
+
+================  ==========  ==========  ==========
+clock             SS          TT          FF
+================  ==========  ==========  ==========
+core_clk          286.4 ps    209.3 ps    166.1 ps
+axi_clk           294.6 ps    216.4 ps    170.2 ps
+offset            +8.2 ps     +7.1 ps     +4.1 ps
+================  ==========  ==========  ==========
+
+The tree is a level deeper than that of ``ldpc_dec``, so the derivative's insertion is about
+33 ps longer at SS. A top that holds both blocks balances each against its own figures.
+
+``make clock-crossing`` on the derivative's views, and sign-off's worst hold slacks between the
+clocks, give the offset allowed between the two clock pins:
+
+=======  =========  =========  ==========  ==========
+corner   launch     capture    setup       hold
+=======  =========  =========  ==========  ==========
+SS       core_clk   axi_clk    294.5 ps    115.3 ps
+SS       axi_clk    core_clk   653.8 ps    156.1 ps
+FF       core_clk   axi_clk    702.8 ps    42.4 ps
+FF       axi_clk    core_clk   873.4 ps    63.5 ps
+=======  =========  =========  ==========  ==========
+
+So the axi_clk pin may lag the core_clk pin by 42 ps and lead it by 63 ps at FF, and by 115 and
+156 ps at SS, on the views. Sign-off's own hold slacks between the two clocks were not read out for
+the derivative; its worst hold slack at FF over all paths is +2.6 ps, inside core_clk.
+
+The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, as for ``ldpc_dec``.
+Sign-off's worst clock slew at a register clock pin is 33.5 ps at TT with a
+``BUFx4_ASAP7_75t_R`` at each clock pin, against 60 ps.
+
+Inside the block the worst hold slack is +2.6 ps at FF. Flat timing of a top with its blocks
+has read hold inside a block 4 to 6 ps worse than the block alone on this kit, so a top that times
+the derivative flat should expect its inner hold margin to be about that small.
+
+Port timing
+-----------
+
+The derivative is timed with the same external delays, drivers and loads as ``ldpc_dec``
+(`Port timing`_); ``constraints/func.sdc`` and ``constraints/shift.sdc`` name ports only and serve
+both blocks. Its views hold the budgets as numbers against one of its own register clock pins at
+each corner, in ``ldpc_dec_dual_{func,shift}_{slow,fast}.sdc``.
+
+Supply and the top's IR share
+-----------------------------
+
+The grid is that of ``ldpc_dec`` over the derivative's core: M7 straps on both free tracks of every
+three, VSS at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um (k = 0 to 1,192), fed only at
+their north and south ends, 2,386 feed points a rail. The block's power is 54.6 mW at TT on the
+workload, of which 28.0 mW are the 14 memories, so each rail carries about 78 mA.
+
+The block's share of the 3% static drop is 1.5% (10.5 mV) on either rail, a goal of its locked
+limits. Sign-off measures, with the feed points at the strap ends:
+
+========  =========  ==========  ======================  ======================
+rail      drop       of 0.7 V    block goal              share left for the top
+========  =========  ==========  ======================  ======================
+VDD       7.61 mV   1.09%       1.5% (10.5 mV)          1.91% (13.39 mV)
+VSS       7.81 mV   1.12%       1.5% (10.5 mV)          1.88% (13.19 mV)
+========  =========  ==========  ======================  ======================
+
+The share left for the top is 21 mV less the block's measured drop on that rail, so the top's grid
+may drop at most 1.88% (13.19 mV, set by VSS) from its bumps to the derivative's strap ends, at the block's current.
+``ldpc_dec_dual_ir_budget_mv`` in the set-up script holds the goal, 10.5 mV; the measured figures
+above are what the top may count on.
+
+Scan
+----
+
+Eight chains on the same ports. Chains 0 to 6 shift on core_clk and chain 7 on axi_clk:
+
+======  ==========  ======  ===========
+chain   clock       flops   output
+======  ==========  ======  ===========
+0       core_clk    2,981   inverted
+1       core_clk    2,982   as sent
+2       core_clk    2,982   as sent
+3       core_clk    2,981   inverted
+4       core_clk    2,982   as sent
+5       core_clk    2,982   as sent
+6       core_clk    2,982   as sent
+7       axi_clk     185     inverted
+======  ==========  ======  ===========
+
+The last column is the parity of all inversions along the chain, as the release run's scan shift
+check traced it in the final netlist and measured it in a simulation of that netlist, 21,057 flops
+in all.
+
+The longest chain sets a load or an unload at 2,982 cycles, 29.82 us at 100 MHz. scan_en is buffered
+inside the block and reaches every scan flop and memory within 4 core_clk periods, as in
+``ldpc_dec``. All 473 clock gates, those of the RTL and those that synthesis adds, take scan_en as
+their test enable (the floorplan check counts them).
+
+Hand-off views of the derivative
+--------------------------------
+
+``make DESIGN=ldpc_dec_dual views`` writes them into ``build/dual/layout/views/``: ``ldpc_dec_dual.gds``,
+``ldpc_dec_dual.lef`` (with the property ``LDPC_M7_RESERVED_TRACKS``), ``ldpc_dec_dual_slow.lib`` and
+``_fast.lib``, ``ldpc_dec_dual.v``, ``ldpc_dec_dual.spef``, the four SDC files and
+``ldpc_dec_dual_top.tcl``, checked against each other as for ``ldpc_dec`` and listed with their
+checksums in the release record.
+
 What the views rest on
 ======================
 

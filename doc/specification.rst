@@ -659,7 +659,8 @@ resistance, and its routed leads spread from 10.8 to 71.3 ps at FF. From release
 chooses every tap again on incremental global routes, where the delay that a tap wire adds to the
 registers below its tree net is seen as routed, and counts a late pin three times, because an early
 one can be trimmed. A tap still under 32 ps then gets a BUFx16f or BUFx24, and a memory over 47 ps
-gets a BUFx2 in front of its pins. Every lead at FF must lie within 30 to 50 ps on the router's
+gets the weaker tap buffer (BUFx10 down to BUFx4) that brings it closest to 42 ps. A buffer in front
+of the pins would add about 30 ps even at BUFx12, because a memory's two clock pins take 50 fF. Every lead at FF must lie within 30 to 50 ps on the router's
 extraction (``make memory-leads``).
 
 Pins
@@ -876,13 +877,114 @@ candidates, 8-bit posterior costs, 6-bit message costs, a grid of six rows and s
 one deviation). Their cost in coding gain against full EMS has not been measured. The model can run
 frames through a Gaussian channel, but we have no error-rate figure to report.
 
+Two-unit derivative
+===================
+
+``ldpc_dec_dual`` is the same decoder with two check-node units. Its top ``rtl/ldpc_dec_dual.sv``
+has the ports of ``ldpc_dec`` and instantiates it with ``N_CNU = 2`` as ``u_dec``, and every other
+RTL file is that of release 1.2. The schedule, port phases and check-bank ownership with two units
+are those of `Memories and port schedule`_ and `Pipeline and cycle budget`_: CNU0 takes the even
+checks and check bank 0, CNU1 the odd checks and check bank 1, issued 4 cycles apart. An iteration
+then measures 2 x (252 + 22 + 1) = 550 cycles in the testbench, within the requirements' 560, and
+the workload decodes at 1,988 Mbit/s (1,043 Mbit/s with one unit).
+
+Both designs are built by the same scripts. Each has a settings file in ``flow/designs`` that
+gives its top and cell name, build folder, outline, memory rows, placement density, clock-gate
+and tap settings and the bounds of the project's checks, and ``make DESIGN=ldpc_dec_dual`` selects
+the derivative. Its views carry the cell name ``ldpc_dec_dual``.
+
+Sizes and outline
+-----------------
+
+==========================  ==============  ==============
+figure                      ldpc_dec        ldpc_dec_dual
+==========================  ==============  ==============
+synthesized cells           55,155          99,528
+registers                   12,283          21,057
+synthesized area (um2)      11,999.99       18,523.32
+memories (um2)              3,932.5         3,932.5
+die (um)                    190.080 x       233.280 x
+                            138.240         164.160
+core (um)                   185.760 x       228.960 x
+                            133.920         159.840
+starting utilization        48.2%           50.5%
+==========================  ==============  ==============
+
+The derivative's outline is derived as that of release 1.0 was: standard cells and memories of the
+synthesized netlist over 50% of the core, the width a multiple of 1.728 um, the height a multiple
+of 8.64 um, the core inset 2.16 um and the die within 2% of 1.4:1. At 164.160 um the widest die
+within 2% is 233.280 um (1.421:1). The next height, 172.800 um, starts at 46.5%, and the one below,
+155.520 um, at 57.7%. The die is 38,295 um2, under the limit of 40,000 um2, and the floorplan check
+holds it exactly. The candidates are listed in ``runs/2026-12-23-dual-synthesis-and-outline.rst``.
+
+Floorplan of the derivative
+---------------------------
+
+The memories stand in two rows as in 1.x, upright, in back-to-back pairs with 1.08 um halos. Each
+unit reads all twelve symbol banks and only its own check bank, so the check banks move to the
+middle of their rows. Check bank 0 is centred in the north row (x = 113.888 um, core centre at
+116.64 um). Check bank 1 starts 15 um east of the core centre in the south row, so that the
+control pins stand at the centre between banks 8 and 9 and check bank 1
+(x = 106.188 to 130.572 um). The groups on either side of a check bank are spread evenly, and the
+narrowest channel in front of a pin edge is 23.74 um. The band between the rows is 92.64 um high
+and the rows 228.96 um long. Pins are placed as in `Pins`_.
+
+The units have no placement regions. Their lanes sit beside the banks that they read and write, so
+the two units interleave across the band, lane by lane, rather than split into a north and a south
+half (``make unit-picture``). The first global route had no overflow and the first detailed route no
+violation, so no region was needed.
+
+The placement density is 0.56. After the tree the movable cells fill 16,881 um2 of the 32,475 um2
+that the memories, halos and taps leave free (52%), and the target needs a few points over that fill
+for the cells that repair adds. The density of 1.x, 0.46, is below this fill and would stop the
+placer.
+
+Clocking and scan of the derivative
+-----------------------------------
+
+The tree, memory taps, scan order and hold repair are release 1.2's, with three settings of the
+derivative's own. Each clock gate gets the smallest LVT ICG (ICGx1 to ICGx8DC) whose output slew
+stays within 40 ps at SS, and the repairs leave it alone. A memory tap may hang on any of the five
+tree nets nearest the leaf of its bank's registers, one more than in ``ldpc_dec``, because the tree
+is a level deeper. A memory that leads by more than 47 ps on the routes gets a weaker tap buffer,
+as in ``ldpc_dec``. After the scan chains are stitched again on the global routes, the route stage
+repairs design rules and setup once more: the restitch loads each chain flop's output with a new
+scan input and the last flop of each chain with the scan-out gate at the south pins, which on the
+derivative cost 39 ps of setup on the global routes and left one net at 320.2 ps of slew in
+sign-off. The derivation is in ``runs/2026-12-23-dual-layouts.rst``.
+
+Seven chains on core_clk hold 2,981 or 2,982 flops and chain 7 holds the 185 axi_clk flops. A load
+takes 2,982 shift cycles, 29.8 us at 100 MHz.
+
+Power grid of the derivative
+----------------------------
+
+The derivative keeps the grid of `Power grid and IR drop`_, drawn over its own core: the same rails,
+M5 straps of 0.216 um every 2.16 um per net, M6 straps of 0.288 um at a 5.4 um pitch, and M7 on both
+free tracks of every three, fed at both ends of every M7 strap. That gives 1,193 M7 straps a rail,
+VSS at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um (k = 0 to 1,192), and 2,386 feed
+points a rail. Its limit is a goal of its own, 10.5 mV per rail (1.5% of 0.7 V), so that the top
+keeps half of the 3%.
+
+The straps were sized with the model of `Power grid and IR drop`_. For the derivative's die,
+H / W = 164.160 / 233.280 = 0.704, so M7 alone gives 0.211 ohm x I, M5 alone 0.405 ohm x I and the
+two together 0.139 ohm x I. Sign-off measures 54.6 mW on the workload at TT, about 78 mA a rail,
+which the model turns into 10.8 mV under a load spread evenly over the die. About half of that
+current is the 14 memories' 28 mW, which sit in the north and south rows beside the feed points;
+the logic's 26.5 mW alone gives about 5.3 mV. The plan expected about 11.5 mV and
+planned more straps in the band between the memory rows. Sign-off measures 7.61 mV on VDD and
+7.81 mV on VSS (``runs/2026-12-23-release-2.0.rst``), 2.7 mV or more under the goal, so the band was
+not strengthened: straps there would take M5 tracks where the two units' lanes route most densely.
+Should a later change need them, M5 straps at half the pitch in the band (f = 0.2) would take the
+band's part of the model from 0.139 to 0.103 ohm x I.
+
 Status
 ======
 
 The model, the RTL and the testbench are in place, and the model's tests, every testbench run and
-the CNU unit test pass (see ``design_review.rst``). The design has been taken to GDS, and the whole
-sign-off has run on it in both modes at all corners. The results and the open items are in the
-README and ``runs/``.
+the CNU unit test pass (see ``design_review.rst``). Both ``ldpc_dec`` and ``ldpc_dec_dual`` have been
+taken to GDS, and the whole sign-off has run on each in both modes at all corners (release 2.0). The
+results and the open items are in the README and ``runs/``.
 
 RTL freeze
 ----------

@@ -208,6 +208,18 @@ with the most via centres, and a clip with few vias there can point at a neighbo
 gives 279 on 1.1 for the same reason (the clip of 3,11 in seed 34326); the count of 280 rests on
 the clips' shapes as a whole.
 
+Correction (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seeds of the table above, and of the 1.1 draws, were chosen with a prediction of sign-off's draw
+that was built outside the project from the sign-off command's installed source. The paragraph
+above on how a draw ranks and weighs windows rests on that reading too, and is withdrawn: the
+sign-off command is not read, copied or predicted. The windows held, and their verdicts, were read
+from the runs' own clips and reports and stand. From release 2.0 a DRC record holds the default draw
+and ``--seed 1``, ``--seed 2`` and so on in order, and lists the windows drawn and those not drawn.
+``scripts/drc_windows.py`` now names each clip's window from the clip's own extent (42fc179); on
+the 1.1 clips the only change is the clip of 3,11, which the via vote had named 2,11.
+
 Not run, sampled or estimated
 -----------------------------
 

@@ -39,9 +39,32 @@ ir-8b      1d297df routed, IR only    +24.4 (flow) 0           +7.4    0        
 taps-5     1d297df routed             +23.1 (flow) 0           +1.2    0         n/a        n/a          ``2026-12-23-release-1.2.rst``
 signoff-5  1e66450 whole, recorded    +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
 release-4  1e66450 --release          +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-1.2.rst``
+dsyn-1     0e0653e synthesis, dual    n/a          n/a         n/a     n/a       n/a        18,523 (syn) ``2026-12-23-dual-synthesis-and-outline.rst``
+dual-1     uncomm. routes, stopped    -44.5 (grt)  n/a         +7.8    see text  n/a        n/a          ``2026-12-23-dual-layouts.rst``
+dual-2     uncomm. routed, GDS        +14.0 (flow) 0           +5.9    see text  0 (router) n/a          ``2026-12-23-dual-layouts.rst``
+dual-3     5a5bb50 whole sign-off     +30.2 (s/o)  0           +5.3    20 adj.   0          17,126 (s/o) ``2026-12-23-dual-layouts.rst``
+dual-4     uncomm. routed, GDS        -43.7 (flow) -79.8       +6.3    n/a       n/a        n/a          ``2026-12-23-dual-layouts.rst``
+signoff-6  70dc59e dual, recorded     +63.8        0           +2.6    18 adj.   0          17,126 (s/o) ``2026-12-23-release-2.0.rst``
+signoff-7  70dc59e ldpc_dec, recorded +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-2.0.rst``
+release-5  70dc59e dual, --release    +63.8        0           +2.6    18 adj.   0          17,126 (s/o) ``2026-12-23-release-2.0.rst``
+release-6  70dc59e ldpc_dec, --rel.   +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-2.0.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
-Hold is the worst hold slack at the fast corner (FF). The runs of release 1.2: rebuild-3 is ``make
+Hold is the worst hold slack at the fast corner (FF). The runs of release 2.0 are those of the
+two-unit derivative ``ldpc_dec_dual`` and the release run of both designs. dsyn-1 is the
+derivative's first synthesis with release 1.2's flow. dual-1 and dual-2 were taken with scripts that
+were changed before they were committed in 0e0653e (clock gates sized by the repair, then by their
+load; a BUFx2 trim, then weaker tap buffers), so their exact state is not in the history; the record
+gives what differed. dual-3 is the layout of 5a5bb50, rebuilt byte for byte in a release run that
+failed sign-off on one slew item (320.2 ps against 320 ps at a scan-out gate). dual-4 tried a 10% slew
+margin in the route stage's first repair and was stopped before sign-off. The derivative's global
+routes end with a few gcell edges over the router's adjusted capacity, all with free tracks (20 edges
+by 20 tracks for dual-3, and at most 62 edges in dual-1 to dual-3), and every detailed route of the
+derivative that ran had no violation. signoff-6, signoff-7, release-5 and release-6 are release 2.0: one ``make signoff
+SIGNOFF_ARGS=--record`` of a clean checkout of 70dc59e (the derivative is the layout of 0c00705's
+scripts, run 5 of its record) and ``signoff run --release`` on both configurations; ``ldpc_dec``
+repeated release 1.2 byte for byte. The runs of
+release 1.2: rebuild-3 is ``make
 signoff`` of a clean checkout of ec9ebfb in a folder without the shared lock, which repeated both
 release manifests and every row of ``runs/signoff.csv``. resp-B..J are the eight layouts of the
 respin record, taken to the global routes only, from the scripts of d402259 with the changes that

@@ -16,6 +16,23 @@ ldpc_dec,setup_slack_ns,0.042126
 ldpc_dec,synth_cells,55141
 ldpc_dec,timed_endpoints,52916
 ldpc_dec,wire_length_um,539538
+ldpc_dec_dual,bench_check_interval_cycles,8
+ldpc_dec_dual,bench_cycles,27886
+ldpc_dec_dual,bench_iteration_cycles,550
+ldpc_dec_dual,bench_round_trip_cycles,22
+ldpc_dec_dual,bench_throughput_mbps,1988.3
+ldpc_dec_dual,cell_area_um2,17126.4
+ldpc_dec_dual,core_area_um2,36597
+ldpc_dec_dual,die_area_um2,38295.2
+ldpc_dec_dual,excepted_endpoints,0
+ldpc_dec_dual,exceptions,2
+ldpc_dec_dual,hold_slack_ns,0.002613
+ldpc_dec_dual,period_ns,1.111
+ldpc_dec_dual,power_mw,54.5813
+ldpc_dec_dual,setup_slack_ns,0.063798
+ldpc_dec_dual,synth_cells,99514
+ldpc_dec_dual,timed_endpoints,88362
+ldpc_dec_dual,wire_length_um,983216
 ldpc_dec_eco1,bench_check_interval_cycles,8
 ldpc_dec_eco1,bench_cycles,53086
 ldpc_dec_eco1,bench_iteration_cycles,1054
