@@ -160,13 +160,13 @@ The ``ldpc_dec`` manifest of the release build is that of release 1.2, listed in
 DRC windows
 -----------
 
-==============================  ======  =============  =======  =====
-run                             result  stock markers  windows  union
-==============================  ======  =============  =======  =====
-ldpc_dec_dual, default (step 1) pass    80,355         82       82
-ldpc_dec_dual, ``--seed 1``     pass    78,308         82       148
-ldpc_dec, default (step 1)      pass    50,558         56       56
-==============================  ======  =============  =======  =====
+==================================  ========  ===============  =========  =====
+run                                 result    stock markers    windows    union
+==================================  ========  ===============  =========  =====
+ldpc_dec_dual, default (step 1)     pass      80,355           82         82
+ldpc_dec_dual, ``--seed 1``         pass      78,308           82         148
+ldpc_dec, default (step 1)          pass      50,558           56         56
+==================================  ========  ===============  =========  =====
 
 ``--seed 1`` of the derivative ran on the build of 0c00705, whose GDS has the same checksum, as
 ``signoff run signoff/ldpc_dec_dual.toml --only drc --seed 1 -j 2``. Together the two draws held 148 of
