@@ -119,3 +119,9 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 26277
+
+# The block's share of the 3% static drop on either rail is 1.5% of 0.7 V, so that the top
+# keeps the other half.
+[[goal]]
+figure = "ir_drop_mv"
+max = 10.5
