@@ -59,29 +59,70 @@ module axil_regs (
   logic [7:0]  check_interval_cycles;
 
   // WRITE CHANNEL
+  // The address and data beats are taken on their own handshakes, and the first to arrive is
+  // held until the other is in. The write takes effect at the edge that takes the second beat.
   // Byte address bits [1:0] are ignored, and words 11 and up are unmapped.
-  logic       write_accept;
-  logic       write_mapped;
-  logic [3:0] write_index;
-  logic       bvalid_next;
+  logic        address_take;
+  logic        data_take;
+  logic        address_waiting;
+  logic        data_waiting;
+  logic [11:2] held_address;
+  logic [5:0]  held_data;                // wdata[8] and wdata[4:0], the bits that fields use
+  logic [1:0]  held_strobe;
+  logic        address_in;
+  logic        data_in;
+  logic        write_accept;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        write_mapped;
+  logic [3:0]  write_index;
+  logic        address_waiting_next;
+  logic        data_waiting_next;
+  logic        bvalid_next;
 
-  assign wready = awready;
-  assign write_accept = awvalid & wvalid & awready;
-  assign write_mapped = (awaddr[11:6] == 6'd0) && (awaddr[5:2] <= FRAMES_FAILED);
-  assign write_index = awaddr[5:2];
+  assign address_take = awvalid & awready;
+  assign data_take = wvalid & wready;
+  assign address_in = address_waiting | address_take;
+  assign data_in = data_waiting | data_take;
+  assign write_accept = address_in & data_in;
+  assign write_address = address_waiting ? {held_address, 2'b00} : awaddr;
+  assign write_data = data_waiting ? {23'd0, held_data[5], 3'd0, held_data[4:0]} : wdata;
+  assign write_strobe = data_waiting ? {2'b00, held_strobe} : wstrb;
+  assign write_mapped = (write_address[11:6] == 6'd0) && (write_address[5:2] <= FRAMES_FAILED);
+  assign write_index = write_address[5:2];
+  assign address_waiting_next = address_in & !write_accept;
+  assign data_waiting_next = data_in & !write_accept;
   assign bvalid_next = write_accept | (bvalid & !bready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awready <= 1'b1;
+      wready <= 1'b1;
+      address_waiting <= 1'b0;
+      data_waiting <= 1'b0;
       bvalid <= 1'b0;
       bresp <= OKAY;
     end else begin
-      awready <= !bvalid_next;
+      awready <= !address_waiting_next & !bvalid_next;
+      wready <= !data_waiting_next & !bvalid_next;
+      address_waiting <= address_waiting_next;
+      data_waiting <= data_waiting_next;
       bvalid <= bvalid_next;
       if (write_accept) begin
         bresp <= write_mapped ? OKAY : SLVERR;
       end
+    end
+  end
+
+  // Beats waiting for their partner
+  always_ff @(posedge clk) begin
+    if (address_take) begin
+      held_address <= awaddr[11:2];
+    end
+    if (data_take) begin
+      held_data <= {wdata[8], wdata[4:0]};
+      held_strobe <= wstrb[1:0];
     end
   end
 
@@ -155,14 +196,14 @@ module axil_regs (
       early_stop_en <= 1'b1;
       irq_enable <= '0;
     end else begin
-      if (write_ctrl && wstrb[0]) begin
-        max_iter <= wdata[4:0];
+      if (write_ctrl && write_strobe[0]) begin
+        max_iter <= write_data[4:0];
       end
-      if (write_ctrl && wstrb[1]) begin
-        early_stop_en <= wdata[8];
+      if (write_ctrl && write_strobe[1]) begin
+        early_stop_en <= write_data[8];
       end
-      if (write_irq_enable && wstrb[0]) begin
-        irq_enable <= wdata[2:0];
+      if (write_irq_enable && write_strobe[0]) begin
+        irq_enable <= write_data[2:0];
       end
     end
   end
@@ -177,9 +218,9 @@ module axil_regs (
   logic [2:0] enable_next;
 
   assign failed_pulse = done_pulse & !last_converged;
-  assign status_clear = (write_irq_status && wstrb[0]) ? wdata[2:0] : 3'b000;
+  assign status_clear = (write_irq_status && write_strobe[0]) ? write_data[2:0] : 3'b000;
   assign status_next = (irq_status & ~status_clear) | {failed_pulse, dropped_pulse, done_pulse};
-  assign enable_next = (write_irq_enable && wstrb[0]) ? wdata[2:0] : irq_enable;
+  assign enable_next = (write_irq_enable && write_strobe[0]) ? write_data[2:0] : irq_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
