@@ -31,6 +31,6 @@ proc ldpc_dec_connect_supply {} {
 }
 
 # IR BUDGET
-# The block's static drop is judged against 3% of 0.7 V from its strap ends to its cells. The
-# drop of the top's grid up to the strap ends adds to it.
-set ldpc_dec_ir_budget_mv 21.0
+# The block's static drop from its strap ends to its cells is held to 1.5% of 0.7 V on either
+# rail. The drop of the top's grid up to the strap ends adds to it, within the rest of the 3%.
+set ldpc_dec_ir_budget_mv 10.5
