@@ -410,9 +410,8 @@ The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, as 
 Sign-off's worst clock slew at a register clock pin is 33.5 ps at TT with a
 ``BUFx4_ASAP7_75t_R`` at each clock pin, against 60 ps.
 
-Inside the block the worst hold slack is +2.6 ps at FF. Flat timing of a top with its blocks
-has read hold inside a block 4 to 6 ps worse than the block alone on this kit, so a top that times
-the derivative flat should expect its inner hold margin to be about that small.
+Inside the block the worst hold slack is +2.6 ps at FF, in sign-off of the block alone. No flat
+timing of a top with the block has been run.
 
 Port timing
 -----------

@@ -207,10 +207,14 @@ The LLR is ln P(bit = 0) / P(bit = 1), so a positive value favours 0, and -8 cou
 magnitude of 8. Bit i of a symbol is the coefficient of alpha^i.
 
 * tready is registered and a skid buffer sits at the port, so tready may be high before tvalid.
-* While a frame decodes, the port takes at most 7 beats in every 8 cycles, and a frame loads in about
-  220 cycles at full rate. While no frame decodes it takes a beat every cycle.
+* While a frame decodes, the port gives up one cycle for each write-back to the symbol banks (one in
+  every 8 cycles with one unit, two with two units) and takes a beat in every other cycle, so a
+  frame loads in at most 220 cycles (256 with two units). While no frame decodes it takes a beat
+  every cycle.
 * tready stays low while no frame slot is free. There are two slots, one decoding and one being
   output or loaded. No beat offered while tready is low is lost, since the master holds it.
+* The slot of a frame being output is free once its last row has been read from the banks, while up
+  to 8 beats of its packet, the status beat included, may still wait to be taken.
 * tvalid may fall between beats of a frame.
 
 A frame whose tlast comes before beat 191 (short), or which has no tlast on beat 191 (long), is
@@ -225,6 +229,12 @@ Decisions
 
 Every decoded frame gives one packet of 61 beats: 60 decision beats, then a status beat with tlast.
 Packets come in the order in which the frames arrived.
+
+With the decoder idle, a frame's first decision beat is offered 15 cycles after its tlast is taken
+plus its iterations (1,069 cycles for one iteration with one unit, 565 with two). A frame that waits
+for the decoder starts its first check 2 cycles after the previous frame's last iteration ends, and
+its first decision beat comes 8 cycles after its own last iteration ends, once the previous packet is
+out. A packet takes at most 84 cycles with tready high.
 
 The decisions are the 640 information symbols, n' = 10r + j for rows r = 0 to 63 and columns j = 0
 to 9. Symbol n' takes bits [6n'+5:6n'] of a 3,840-bit vector, and decision beat b is bits
@@ -293,8 +303,8 @@ register or field first appears.
      - IRQ_STATUS
      - W1C
      - 0x00000000
-     - [0] done (a frame's decisions are decided), [1] dropped (a frame was dropped), [2] failed (a
-       frame was decided without converging)
+     - [0] done (a frame has finished its last iteration), [1] dropped (a frame was dropped), [2]
+       failed (a frame finished without converging)
      - 1.0, [2] 1.1
    * - 0x010
      - FRAMES_DECODED
@@ -353,23 +363,32 @@ not cleared by a core reset, so a done event whose pulse finishes after a core r
 frame. The failed bit follows the rules of the other two bits.
 
 CTRL is sampled by the core at the edge at which a frame's decoding starts, and that frame keeps the
-values it sampled. The counters change with the done, dropped and failed events. ``LAST_FRAME`` and the
-PERF registers are loaded with the done event, so they describe the last decoded frame, and the
-PERF figures are its last measurements. The testbench reports them as figures, and the sign-off
+values it sampled. The counters change with the done, dropped and failed events.
+
+* done: a frame has finished its last iteration. It reaches the register block 1 or 2 core cycles
+  after that iteration ends, 6 or 7 cycles before the frame's first decision beat is offered, and
+  does not wait for the packet.
+* dropped: ``IRQ_STATUS.dropped`` and ``FRAMES_DROPPED`` change at the first axi edge after the edge
+  that takes the dropped frame's tlast.
+
+``LAST_FRAME`` and the PERF registers are loaded with the done event, so they describe the last
+decoded frame, and the PERF figures are its last measurements. The testbench reports them as figures, and the sign-off
 goals compare them with the limits in ``specification.rst``.
 
 AXI4-Lite
 ---------
 
-* awready and wready are always driven equal, and are high while no write response is pending. A
-  write is taken at the edge at which awvalid, wvalid and the two readies are all high. The master
-  must therefore raise awvalid and wvalid in the same cycle, because an address or data beat
-  offered alone could complete its own handshake without being taken.
-* bvalid rises in the cycle after the write is taken and holds, with bresp, until bready.
+* The write address and write data beats are taken on their own handshakes, in either order and
+  any number of cycles apart. awready is high while no write address waits for its data and no
+  write response is pending, and low otherwise. wready is high while no write data waits for its
+  address and no write response is pending, and low otherwise. Both are registers.
+* The first beat of a write is held until the other is taken. The write takes effect at the edge
+  that takes its second beat, or both beats if they come together.
+* bvalid rises in the cycle after the write takes effect and holds, with bresp, until bready.
 * wstrb is honoured per byte. A byte with its strobe low keeps its value, and in IRQ_STATUS it clears
   nothing.
 * A read is taken at the edge at which arvalid and arready are both high. arready is high while no
-  read response is pending. rvalid rises in the cycle after the read is taken and holds, with
+  read response is pending and low while one is pending. rvalid rises in the cycle after the read is taken and holds, with
   rdata and rresp, until rready.
 * A read returns the register as it stood before the edge at which the read is taken.
 
@@ -398,15 +417,15 @@ Resets
 
 Each reset port is sampled by a register in its own domain, and the logic uses that copy. Let E0 be
 the first edge at which the port is sampled low and R0 the first edge at which it is sampled high
-again.
+again. Either reset may be as short as one cycle of its clock.
 
 * The first cycle of reset is the cycle after E0. From then on every ready, valid and irq output of
   that domain is low, because each is its register ANDed with a registered copy of the reset beside
   the port. No transfer is taken at E1 (the edge after E0) or at any later edge up to and including
   R0.
 * A transfer taken at E0 itself belongs to the work in flight and is lost with it. For the soft input
-  such a beat is dropped with its frame. An AXI4-Lite transfer taken at E0 gets no response, and its
-  master is expected to be in reset too.
+  such a beat is dropped with its frame. An AXI4-Lite transfer taken at E0 gets no response, a write beat
+  that waits for its partner is discarded, and the master is expected to be in reset too.
 * The first cycle after reset is the cycle after R0. The outputs then follow their own registers,
   and the first transfer can be taken at the edge after R0. The AXI4-Lite readies are high in that
   cycle, so a read or write offered then is taken at that edge. On the streams a transfer offered
@@ -448,17 +467,21 @@ Where requests meet
    * - case
      - outcome
      - revision
-   * - AXI4-Lite read and write to one register taken at the same edge
+   * - AXI4-Lite write address and data beats in different cycles, in either order
+     - The first beat is held and its ready stays low. The write takes effect at the edge that takes
+       the second beat, and bvalid rises in the next cycle.
+     - 2.1
+   * - AXI4-Lite read of a register taken at the edge at which a write to it takes effect
      - The read returns the value before the write. The write takes effect.
      - 1.0
    * - Read of a counter or status register at the edge at which the core updates it
      - The read returns the value before the update.
      - 1.0
    * - CTRL written while a frame decodes
-     - The frame keeps the configuration it sampled. A write taken at or after the edge at which a
-       frame's decoding starts applies from the next frame.
+     - The frame keeps the configuration it sampled. A write that takes effect at or after the edge
+       at which a frame's decoding starts applies from the next frame.
      - 1.0
-   * - IRQ_STATUS write of 1 to a bit at the edge at which the hardware sets that bit
+   * - IRQ_STATUS write of 1 to a bit taking effect at the edge at which the hardware sets that bit
      - The set wins and the bit stays 1. Other bits clear as written.
      - 1.0, failed bit 1.1
    * - Done and dropped events at the same edge

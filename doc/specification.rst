@@ -21,27 +21,29 @@ Throughput
 
 The block has one check-node unit (CNU), which takes one check every 8 cycles. A layer of 64 checks
 therefore issues in 504 cycles, and an iteration measures 1,054 cycles in the testbench (see
-`Pipeline and cycle budget`_). A frame needs as many iterations as it runs, and its 3,840
-information bits then give the following rates at 900 MHz.
+`Pipeline and cycle budget`_). Frames offered back to back follow every 1,054 x iterations + 2
+cycles, because the scheduler spends a cycle in its idle state after a frame's last iteration. A
+frame's 3,840 information bits then give the following rates at 900 MHz.
 
 ================  =====================  =====================
 iterations        cycles per frame       information rate
 ================  =====================  =====================
-1                 1,054                  3.28 Gbit/s
-5                 5,270                  0.66 Gbit/s
-10 (default)      10,540                 0.33 Gbit/s
+1                 1,056                  3.27 Gbit/s
+5                 5,272                  0.66 Gbit/s
+10 (default)      10,542                 0.33 Gbit/s
 ================  =====================  =====================
 
-The workload run of the testbench decodes 16 frames with early stop in 2 to 4 iterations, 3.1 on
-average, and measures 1,043 Mbit/s over the run.
+The workload run of the testbench decodes 16 frames in 50 iterations, with early stop after 2 to 4
+iterations each, and measures 1,043 Mbit/s over the run.
 
-Loading a frame takes about 220 cycles and sending the previous frame's decisions about 80. Both
-run in the other frame slot while a frame decodes, and together they take less than one iteration.
+While a frame decodes, a frame loads in at most 220 cycles (256 with two units) and a packet of
+decisions takes at most 84 cycles. Both run in the other frame slot, and together they take less
+than one iteration.
 Loading and output therefore never hold the decoder back, and one iteration per frame is the
 highest frame rate.
 
-The RTL also builds with two units (``N_CNU = 2``), which double these rates at about 46,000 more
-cells. The requirements' iteration bound is stated for that case and is not met with one unit (see
+The RTL also builds with two units (``N_CNU = 2``), at about 46,000 more cells. Frames then follow
+every 550 x iterations + 2 cycles (552 cycles, 6.26 Gbit/s at one iteration). The requirements' iteration bound is stated for that case and is not met with one unit (see
 `Pipeline and cycle budget`_).
 
 Code
@@ -445,12 +447,14 @@ port          user                                   phases
 read          CNU                                    0
 read          ``dec_out``                            1 to 7
 write         write-back of the CNU                  6
-write         ``load_ctrl``                          0 to 5, 7
+write         ``load_ctrl``                          in every cycle without a write-back
 ============  =====================================  ====================================
 
-The write-back phase follows from the 22-cycle round trip. The loader therefore writes at most 7
-beats in every 8 cycles while a frame decodes, and a frame loads in about 220 cycles. ``dec_out``
-reads the decided slot in its seven read phases, and a frame's decisions go out in about 80 cycles.
+The write-back phase follows from the 22-cycle round trip. While a frame decodes, the soft-input
+port gives up one cycle for each write-back (one in every 8 cycles with one unit, two with two
+units) and takes a beat in every other cycle, so a frame loads in at most 220 cycles (256 with two
+units). While no frame decodes it takes a beat every cycle. ``dec_out`` reads the decided slot in
+its seven read phases, and a packet takes at most 84 cycles with tready high.
 Check bank 0 holds the even checks and bank 1 the odd ones, so the unit alternates between the two
 banks. It reads and writes the two halves of a check's message once per check, the lower half one
 cycle ahead of the upper one.
@@ -703,17 +707,8 @@ Shift paths need hold delay only where that order leaves too little of the launc
 clock-to-output, about 15 ps after uncertainty and on-chip variation. In release 1.1, whose chains
 ran by location alone, 2,558 of the 4,245 hold cells stood on scan inputs.
 
-==========  ==========  ==========
-chains      clock       flops
-==========  ==========  ==========
-0, 1, 2     core_clk    1,728 each
-3           core_clk    1,729
-4, 5        core_clk    1,728 each
-6           core_clk    1,729
-7           axi_clk     151
-==========  ==========  ==========
-
-The first placement has 12,249 scan flops. A load takes 1,729 shift cycles, 17.29 us at 100 MHz.
+The length of each chain in the delivered netlist, and the shift time of a load, are given in the
+integration notes (Scan).
 
 Metal stack and M7 reserve
 ==========================
@@ -753,7 +748,8 @@ default via array breaks the kit's V6 spacing rule. A script after the grid chec
 supply pin is an M7 pin at the north or south die edge and that every M7 strap has one at both ends,
 and it writes the feed points for the power analysis.
 
-The limit is 3% of 0.7 V, 21 mV per rail, for the block alone. For straps of sheet resistance r,
+The requirements allow 3% of 0.7 V per rail, shared between the top's grid and the block, because
+their drops add. The block's share is 1.5%, 10.5 mV per rail, and the top keeps the other 10.5 mV. For straps of sheet resistance r,
 fed from both ends, under a uniform load, the worst drop is at the middle and comes to about
 
    drop = I x r x (H / W) / (8 f)

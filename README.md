@@ -92,7 +92,7 @@ the 1.2 respin.
 | clock-pin slew at TT | at most 60 ps | 31.2 ps | same | 33.5 ps | sign-off |
 | iteration | at most 1,072 cycles | 1,054 | at most 560 | 550 | testbench +test=workload |
 | round trip, check interval | at most 24, 8 cycles | 22, 8 | same | 22, 8 | same |
-| throughput, 16 frames of the workload | | 1,043.1 Mbit/s | | 1,988.3 Mbit/s | same |
+| throughput, workload of 16 frames in 50 iterations | | 1,043.1 Mbit/s | | 1,988.3 Mbit/s | same |
 | synthesized cells | at most 100,000 | 55,141 | at most 207,000 | 99,514 | sign-off |
 | placed cells | | 61,497 | | 111,154 | sign-off |
 | clock gates | | 310 | | 473 (0.89 mW) | `make breakdown` |
