@@ -489,6 +489,7 @@ module ldpc_dec_tb;
   logic irq_must_stay_low = 1'b0;
   logic write_busy = 1'b0;
   logic read_busy = 1'b0;
+  logic split_write_active = 1'b0;   // awready and wready may differ while one beat waits
   logic irq_was_high = 1'b0;
   int irq_rises = 0;
   int unsigned irq_rise_edge = 0;    // axi edge after which irq last rose
@@ -511,7 +512,7 @@ module ldpc_dec_tb;
                              s_axis_llr_tready, m_axis_dec_tvalid, m_axis_dec_tlast, s_axil_awready, s_axil_wready,
                              s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq, s_axil_bresp, s_axil_rresp, scan_out));
 
-    if (x_check_armed && s_axil_awready !== s_axil_wready)
+    if (x_check_armed && !split_write_active && s_axil_awready !== s_axil_wready)
       report_error($sformatf("s_axil_awready %b and s_axil_wready %b differ", s_axil_awready, s_axil_wready));
 
     // reset windows
@@ -1948,6 +1949,141 @@ module ldpc_dec_tb;
     expect_register(address, data, {what, ", after the write"});
   endtask
 
+  // SPLIT WRITES
+  // One beat of a write offered alone is held with its ready low until the other arrives, gap axi cycles
+  // later. The write takes effect at the edge that takes the second beat, and bvalid rises in the next
+  // cycle. A read offered beside the second beat returns the value from before.
+  task automatic split_write(input logic address_first, input int gap, input logic [11:0] address,
+                             input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] response_want,
+                             input logic read_beside, input logic [31:0] after);
+    string what;
+    logic [31:0] old_value;
+    logic address_taken;
+    logic data_taken;
+    logic read_taken;
+    int responses;
+    int response_cycle;
+    int reads;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic first_ready;
+    logic second_ready;
+    logic want_first;
+    logic want_second;
+    logic want_bvalid;
+
+    what = $sformatf("split write of %h (strobe %h) to %0s, %0s in axi cycle %0d", data, strobe,
+                     register_name(address), address_first ? "address first, data" : "data first, address", gap);
+    post_read(address, 1'b1, 1'b0, response_want, '0, {what, ", value before"});
+    old_value = posted_read_data;
+
+    axi_point();
+    split_write_active = 1'b1;
+    write_busy = 1'b1;
+    read_busy = read_beside;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_taken = !read_beside;
+    responses = 0;
+    response_cycle = -1;
+    reads = 0;
+    response = '0;
+    read_data = '0;
+    read_response = '0;
+    for (int c = 0; c < gap + 400; c++) begin
+      axi_step();
+      s_axil_awaddr = address;
+      s_axil_awvalid = !address_taken && c >= (address_first ? 0 : gap);
+      s_axil_wdata = data;
+      s_axil_wstrb = strobe;
+      s_axil_wvalid = !data_taken && c >= (address_first ? gap : 0);
+      s_axil_araddr = address;
+      s_axil_arvalid = !read_taken && c >= gap;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      #(quarter_ns / 2.0);
+
+      // cycle by cycle
+      if (c <= gap + 2) begin
+        want_first = c == 0 || c == gap + 2;
+        want_second = c <= gap || c == gap + 2;
+        want_bvalid = c == gap + 1;
+        first_ready = address_first ? s_axil_awready : s_axil_wready;
+        second_ready = address_first ? s_axil_wready : s_axil_awready;
+        if (first_ready !== want_first || second_ready !== want_second || s_axil_bvalid !== want_bvalid
+            || (want_bvalid && s_axil_bresp !== response_want))
+          report_error($sformatf("%0s: axi cycle %0d: awready %b wready %b bvalid %b bresp %b, expected awready %b wready %b bvalid %b%0s",
+                                 what, c, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+                                 address_first ? want_first : want_second, address_first ? want_second : want_first,
+                                 want_bvalid, want_bvalid ? $sformatf(" bresp %b", response_want) : ""));
+        if (c == gap && read_beside && s_axil_arready !== 1'b1)
+          report_error($sformatf("%0s: arready %b beside the second beat", what, s_axil_arready));
+      end
+
+      // handshakes at the coming edge
+      if (s_axil_bvalid === 1'b1) begin
+        responses++;
+        response = s_axil_bresp;
+        response_cycle = c;
+      end
+      if (s_axil_rvalid === 1'b1 && read_taken && read_beside) begin
+        reads++;
+        read_data = s_axil_rdata;
+        read_response = s_axil_rresp;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        address_taken = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        data_taken = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        read_taken = 1'b1;
+      if (c >= gap + 2 && address_taken && data_taken && responses > 0 && read_taken && (reads > 0 || !read_beside))
+        break;
+    end
+    axi_step();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+
+    if (!address_taken || !data_taken)
+      report_error($sformatf("%0s: beats not taken in %0d axi cycles: address %b data %b", what, gap + 400,
+                             address_taken, data_taken));
+    else if (responses == 0)
+      report_error($sformatf("%0s: no write response in %0d axi cycles", what, gap + 400));
+    else if (responses != 1 || response !== response_want)
+      report_error($sformatf("%0s: %0d write responses, the last %b, expected one %b", what, responses, response,
+                             response_want));
+    if (read_beside && (reads != 1 || read_data !== old_value || read_response !== response_want))
+      report_error($sformatf("%0s: %0d reads beside the second beat, the last %h (%b), expected one of the value from before %h (%b)",
+                             what, reads, read_data, read_response, old_value, response_want));
+    if (verbose)
+      $display("INFO cycle %0d: %0s: response %b in axi cycle %0d, read beside %h (%0d reads)", cycle, what, response,
+               response_cycle, read_data, reads);
+    split_write_active = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    post_read(address, 1'b1, 1'b1, response_want, after, what);
+  endtask
+
+  task automatic split_writes();
+    logic [31:0] control;
+    logic [31:0] enable;
+
+    read_register(REG_CTRL, control);
+    read_register(REG_IRQ_ENABLE, enable);
+    split_write(1'b1, 1, REG_CTRL, 32'h0000_0105, 4'hF, RESP_OKAY, 1'b0, 32'h0000_0105);
+    split_write(1'b0, 1, REG_CTRL, 32'hFFFF_FE07, 4'h1, RESP_OKAY, 1'b1, 32'h0000_0107);
+    split_write(1'b1, 3, REG_IRQ_ENABLE, 32'h0000_0002, 4'hF, RESP_OKAY, 1'b1, 32'h0000_0002);
+    split_write(1'b0, 3, 12'h02C, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 1'b0, 32'h0);
+    write_register(REG_CTRL, control);
+    write_register(REG_IRQ_ENABLE, enable);
+    expect_register(REG_CTRL, control, "after the split writes");
+    expect_register(REG_IRQ_ENABLE, enable, "after the split writes");
+  endtask
+
   // Offer one frame at a fixed phase of the core schedule, so that repeated frames see equal timing.
   task automatic send_aligned(input int frame, input int packet, input int frame_number, output int sequence_number);
     wait_cycles(2);
@@ -2096,6 +2232,11 @@ module ldpc_dec_tb;
     expect_register(REG_CTRL, CTRL_DEFAULT, "after the unmapped collisions");
     if (irq !== 1'b0)
       report_error("irq high after the register collisions");
+
+    // address and data beats in different cycles
+    split_writes();
+    if (irq !== 1'b0)
+      report_error("irq high after the split writes");
 
     // IRQ_STATUS clear against a done event
     // Frames sent from an idle decoder at one schedule phase take equal times. The first gives the axi
