@@ -173,7 +173,7 @@ power-sources-check:
 # Every check runs even when an earlier one fails, and the target fails if any did. A release
 # run adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv. The place target
 # runs the placement checks and writes the placed DEF that the floorplan check reads.
-SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells memory-leads
+SIGNOFF_OWN = floorplan-check scan-shift xcheck slvt-share gds-check pin-map-check clock-crossing hold-cells memory-leads input-hold
 SIGNOFF_ARGS ?=
 
 # The designs are built and signed off one after the other, because the derivative's sign-off
