@@ -49,7 +49,7 @@ LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_pr
   flow/scan_order.tcl flow/memory_taps.tcl flow/route_layers.tcl flow/route_repair.tcl flow/final_report.tcl flow/eco.tcl
 # The views scripts read only the final database, and the views rule names them itself, as
 # the ECO rules name the ECO's scripts.
-LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl \
+LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl flow/input_hold.tcl \
   $(LAYOUT_BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(LAYOUT_STAMP): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM) $(LAYOUT_MEMORY) flow/config.mk $(DESIGN_SETTINGS) $(LAYOUT_SCRIPTS)
@@ -212,6 +212,27 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_SCRIPTS)
 	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(DESIGN_TOP)_$(mode)_slow.sdc) --sta-liberty $(call view_liberty,SS) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(DESIGN_TOP)_$(mode)_fast.sdc) --sta-liberty $(call view_liberty,FF)
 	cd $(VIEWS_OUT) && sha256sum $(VIEW_FILES) > manifest.txt
+
+# INPUT HOLD WITHOUT A DRIVER
+# Every input at FF with the final parasitics, no driver cell and 0 ps of minimum delay, as the
+# top may drive it. INPUT_HOLD_EXTRA_SDC adds constraints after the functional ones.
+INPUT_HOLD_DIR = $(LAYOUT_DIR)/input_hold
+INPUT_HOLD_EXTRA_SDC ?=
+
+.PHONY: input-hold
+
+input-hold: $(LAYOUT_FINAL)/$(DESIGN_TOP).gds
+	rm -rf $(INPUT_HOLD_DIR)
+	mkdir -p $(INPUT_HOLD_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(INPUT_HOLD_DIR)/no_driver.sdc
+	$(LAYOUT_BACKEND) CORNERS=fast INPUT_HOLD_SDC=$(abspath $(INPUT_HOLD_DIR))/no_driver.sdc \
+	  INPUT_HOLD_EXTRA_SDC=$(if $(INPUT_HOLD_EXTRA_SDC),$(abspath $(INPUT_HOLD_EXTRA_SDC))) \
+	  INPUT_HOLD_STATUS=$(abspath $(INPUT_HOLD_DIR))/status run RUN_SCRIPT=$(abspath flow/input_hold.tcl) \
+	  RUN_LOG_NAME_STEM=input_hold
+	grep -h '^input_hold:' $(LAYOUT_DIR)/orfs/logs/asap7/$(DESIGN_TOP)/base/input_hold.log > $(INPUT_HOLD_DIR)/report.txt
+	head -n 5 $(INPUT_HOLD_DIR)/report.txt
+	tail -n 2 $(INPUT_HOLD_DIR)/report.txt
+	grep -qx pass $(INPUT_HOLD_DIR)/status
 
 # CHECKS AND PICTURE
 LAYOUT_LEFS = $(foreach flavour,L R SL,$(LAYOUT_DIR)/platform/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
