@@ -149,8 +149,7 @@ scene_slacks grt_scan
 # DESIGN RULES AND SETUP AFTER THE RESTITCH
 # The restitch loads each chain flop's output with another scan input, and the chain's last flop
 # with the scan-out gate at the south pins. Where a design's settings set ROUTE_REPAIR_AFTER_SCAN,
-# design rules and setup are repaired again here. ldpc_dec leaves it unset, so that its layout
-# and views stay those of release 1.2, whose sign-off found no slew or setup miss.
+# design rules and setup are repaired again here.
 if {[info exists ::env(ROUTE_REPAIR_AFTER_SCAN)] && $::env(ROUTE_REPAIR_AFTER_SCAN) eq "1"} {
   route_changes {
     repair_design_helper

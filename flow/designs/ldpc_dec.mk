@@ -44,3 +44,10 @@ SIGNOFF_JOBS = $(JOBS)
 # CHECKS
 # Hold-repair cells at most release 1.2's target.
 HOLD_CELL_LIMIT = 2120
+
+# REPAIR AFTER THE SCAN RESTITCH
+# The chains are stitched again on the global routes, which loads each chain flop's output with a
+# new scan input and the chain's last flop with the scan-out gate at the south pins. In this layout
+# the restitch took setup on the global routes from +17.2 to -41.1 ps, so design rules and setup
+# are repaired once more after it.
+ROUTE_REPAIR_AFTER_SCAN = 1
