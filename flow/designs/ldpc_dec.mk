@@ -29,8 +29,10 @@ PLACE_DENSITY = 0.46
 
 # MEMORY CLOCK TAPS
 # A tap may hang on the leaf net that clocks most of the bank's input registers or on one of the
-# three nets above it.
-MEMORY_CLOCK_LEVELS = 4
+# four nets above it. From the nearest four, the north row's seven memories came out 3 to 27 ps
+# short of the 30 ps lead at FF on the layout of this register block, so a tap may hang one level
+# higher, as in the derivative.
+MEMORY_CLOCK_LEVELS = 5
 
 # CLOCK GATES
 # Release 1.2 leaves the gates' sizes to the repairs.
