@@ -34,13 +34,6 @@ PLACE_DENSITY = 0.46
 # higher, as in the derivative.
 MEMORY_CLOCK_LEVELS = 5
 
-# MEMORY CLOCK TRIM
-# A memory that leads by too much on the global routes gets a weaker tap buffer. The two memories
-# that got a BUFx4 (about 58 ps of slew into the 50 fF of clock pins) lost 15 and 18 ps of lead
-# from the global routes to the final extraction, against at most 7 ps for the stronger taps, and
-# one of them ended at 19 ps. The weakest trim is therefore a BUFx6f.
-MEMORY_CLOCK_TRIM_BUFFERS = BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-
 # CLOCK GATES
 # Release 1.2 leaves the gates' sizes to the repairs.
 CLOCK_GATE_SLEW  =
@@ -49,8 +42,9 @@ CLOCK_GATE_CELLS =
 # HOLD MARGIN
 # On the layout with the split-write register block, a shift path between two flops of the check
 # unit lost 8.6 ps of hold from the global routes (at least +8.0 ps) to sign-off (-0.65 ps at FF),
-# where the default margin of 5 ps allows for about 2 ps. The margin on the global routes is 10 ps.
-HOLD_SLACK_MARGIN = 10
+# where the default margin of 5 ps allows for about 2 ps. A margin of 10 ps gave +5.9 ps at sign-off
+# but 2,189 hold cells, over the limit of 2,120, so the margin on the global routes is 8 ps.
+HOLD_SLACK_MARGIN = 8
 
 # SIGN-OFF
 # Sign-off tools run side by side at the make run's JOBS.
