@@ -13,12 +13,11 @@ export FUNC_SDC = $(SDC_FILE)
 
 # REPAIR
 # The hold margin covers the difference between the last repair, on the global routes, and
-# sign-off's extraction, which read about 2 ps worse on release 1.0. A design's settings may set
-# a margin of their own. The paths between the two clocks get CROSSING_HOLD_MARGIN on top, for
-# the 25 ps that the top may leave between the clock pins either way and 7 ps for the same
-# difference on those longer paths.
+# sign-off's extraction, which read about 2 ps worse on release 1.0. The paths between the two
+# clocks get CROSSING_HOLD_MARGIN on top, for the 25 ps that the top may leave between the
+# clock pins either way and 7 ps for the same difference on those longer paths.
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN   ?= 5
+export HOLD_SLACK_MARGIN    = 5
 export HOLD_UNCERTAINTY     = 8
 export CROSSING_HOLD_MARGIN = 32
 export HOLD_CELLS           = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -13,6 +13,15 @@ export RECOVER_SETUP_MARGIN     = 20
 # Set in the design's settings: 1 repairs design rules and setup again after the scan restitch.
 export ROUTE_REPAIR_AFTER_SCAN
 
+# HOLD ON THE DETAILED ROUTES
+# Set in the design's settings: the hold margin to which the extracted detailed routes are
+# repaired as an ECO before the fill. The memory leads at FF are held to the window of make
+# memory-leads there.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN
+export ROUTE_ECO_LEAD_WINDOW = 30 50
+export ROUTE_ECO_HOLD_ARGS
+
 # ANTENNAS
 # The kit's LEF has no antenna rules, so both repairs find nothing. They are kept so that the
 # check runs and a later LEF with rules is repaired.

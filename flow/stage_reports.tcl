@@ -150,9 +150,13 @@ proc threshold_mix {stage} {
 # uncertainty is taken off again before anything is written. The library's hold cells are free
 # for this repair only, because other repairs would take them for ordinary buffers, and the
 # ordinary buffers are barred during it: the repair takes the smallest cell that closes a
-# step, and with BUFx2 at hand it strung several where one HB3 or HB4 does.
-proc repair_hold {stage margin} {
-  set crossing [expr {$::env(HOLD_UNCERTAINTY) + $::env(CROSSING_HOLD_MARGIN)}]
+# step, and with BUFx2 at hand it strung several where one HB3 or HB4 does. A repair may give
+# the crossing margin itself, 0 for none, and options of its own for the repair.
+proc repair_hold {stage margin {crossing_margin ""} args} {
+  if {$crossing_margin eq ""} {
+    set crossing_margin $::env(CROSSING_HOLD_MARGIN)
+  }
+  set crossing [expr {$::env(HOLD_UNCERTAINTY) + $crossing_margin}]
   foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
     set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $crossing
   }
@@ -161,7 +165,7 @@ proc repair_hold {stage margin} {
   set_dont_use $buffers
   unset_dont_use $hold_cells
   set cells_before [llength [[ord::get_db_block] getInsts]]
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -verbose {*}$args
   set_dont_use $hold_cells
   unset_dont_use $buffers
   foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {

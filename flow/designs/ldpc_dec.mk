@@ -39,12 +39,14 @@ MEMORY_CLOCK_LEVELS = 5
 CLOCK_GATE_SLEW  =
 CLOCK_GATE_CELLS =
 
-# HOLD MARGIN
-# On the layout with the split-write register block, a shift path between two flops of the check
-# unit lost 8.6 ps of hold from the global routes (at least +8.0 ps) to sign-off (-0.65 ps at FF),
-# where the default margin of 5 ps allows for about 2 ps. A margin of 10 ps gave +5.9 ps at sign-off
-# but 2,189 hold cells, over the limit of 2,120, so the margin on the global routes is 8 ps.
-HOLD_SLACK_MARGIN = 8
+# ECO ON THE DETAILED ROUTES
+# A shift path between two flops of the check unit, on different branches of the tree, lost about
+# 9 ps of hold from the global routes to sign-off (-0.65 ps at FF with the 5 ps margin, -0.06 ps
+# with 8 ps). A 10 ps margin held it (+5.9 ps) but took the hold cells from 1,811 to 2,189, over
+# the limit of 2,120. The check banks lost 13 to 18 ps of clock lead on the same step. The margin
+# on the global routes stays 5 ps, and the extracted detailed routes get an ECO: memory taps
+# resized towards the lead window, and hold repaired to 3 ps.
+ROUTE_ECO_HOLD_MARGIN = 3
 
 # SIGN-OFF
 # Sign-off tools run side by side at the make run's JOBS.
