@@ -46,7 +46,8 @@ $(LAYOUT_MEMORY): scripts/memory_lib.py
 LAYOUT_STAMP = $(LAYOUT_RESULTS)/inputs.stamp
 
 LAYOUT_BACKEND_SCRIPTS = flow/constraints.tcl flow/stage_reports.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
-  flow/scan_order.tcl flow/memory_taps.tcl flow/route_layers.tcl flow/route_repair.tcl flow/final_report.tcl flow/eco.tcl
+  flow/scan_order.tcl flow/memory_taps.tcl flow/route_layers.tcl flow/route_repair.tcl flow/route_eco.tcl flow/final_report.tcl \
+  flow/eco.tcl
 # The views scripts read only the final database, and the views rule names them itself, as
 # the ECO rules name the ECO's scripts.
 LAYOUT_SCRIPTS = $(filter-out flow/place_report.tcl flow/picture.tcl flow/views.tcl flow/views_sdc.tcl flow/eco_patch.tcl flow/input_hold.tcl \
@@ -86,6 +87,10 @@ place place-ci: $(LAYOUT_INPUTS)
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# The hold repair on the detailed routes mends only the ends that miss its margin. Without the
+# option the repair went on lifting ends that met it, and added 414 cells for one miss.
+LAYOUT_ECO_HOLD_ARGS = -hold_missed_only
+
 LAYOUT_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/backend.mk) \
   DESIGN_SETTINGS=$(abspath $(DESIGN_SETTINGS)) \
@@ -96,7 +101,8 @@ LAYOUT_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   SKIP_REPORT_METRICS=1 \
-  CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  ROUTE_ECO_HOLD_ARGS="$(LAYOUT_ECO_HOLD_ARGS)"
 
 LAYOUT_PLACED = $(LAYOUT_RESULTS)/3_place.odb
 LAYOUT_CTS    = $(LAYOUT_RESULTS)/4_cts.odb
@@ -115,7 +121,7 @@ $(LAYOUT_CTS): $(LAYOUT_PLACED) flow/backend.mk flow/cts.mk flow/constraints.tcl
 
 route: $(LAYOUT_ROUTED)
 
-$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl flow/memory_taps.tcl
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/route.mk flow/route_layers.tcl flow/route_repair.tcl flow/route_eco.tcl flow/memory_taps.tcl
 	$(LAYOUT_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The DEF is written before extraction, which drops the router's patches, and the GDS is
