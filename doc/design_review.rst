@@ -15,7 +15,8 @@ testbench, on the RTL of release 1.1. Rows 35 to 38 come from a review of the re
 respin of the 1.1 function with power and area recovered, and rows 39 to 44 are the hazards of that
 respin. Rows 45 to 48 come from a review of release 1.2, rows 49 to 53 from a review of the plan of
 the two-unit derivative ``ldpc_dec_dual`` (release 2.0), and rows 54 to 58 are the hazards of the
-derivative.
+derivative. Rows 59 to 63 are the hazards of release 2.1, which repairs the register block's write
+channels and lays out both blocks again.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -562,6 +563,54 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - Measured: during the release run's sign-off of the derivative the machine's memory in
        use peaked at 26.8 of 47 GB, with a DRC draw of the derivative running beside it; the first
        sign-off of the derivative, beside the CI run and a layout, peaked at 29.5 GB.
+   * - 59
+     - An AXI4-Lite master offers the write address in one cycle and the data in the next (or the
+       other way round). Both handshakes complete, the write is never performed and bvalid never
+       rises, so the master waits for ever.
+     - high
+     - The write address and data channels are taken on their own handshakes, each with its own
+       registered ready, and the first beat is held until the other is in. The write takes effect
+       at the edge that takes the second beat.
+     - +test=regs, split writes one and three axi cycles apart in both orders, an unmapped address
+       among them; fails on the register block of release 2.0 (19 errors)
+     - Passes (975c689).
+   * - 60
+     - The edge at which a split write takes effect meets a read of the same register, or a
+       hardware set of the IRQ_STATUS bit that it clears.
+     - medium
+     - The read returns the value before the write, and the set wins over the clear, as for a write
+       whose beats come together (``interface.rst``, Where requests meet).
+     - +test=regs, a read beside the second beat of two split writes, and the IRQ_STATUS clear
+       against a done event
+     - Passes (975c689).
+   * - 61
+     - A shift path between flops on different branches of the tree loses about 9 ps of hold from
+       the global routes, where the last repair ran with a 5 ps margin, to the extracted detailed
+       routes: sign-off read -0.65 ps at FF on one layout of ``ldpc_dec``.
+     - high
+     - ``ldpc_dec`` repairs hold once more on the extracted detailed routes, to 3 ps, as an ECO
+       before the fill (``flow/route_eco.tcl``). A wider margin on the global routes took the hold
+       cells over the limit.
+     - Sign-off's hold check at FF on the release layout
+     - Passes: +3.1 ps on ``ldpc_dec`` (57772f2); one delay cell or none added by the ECO.
+   * - 62
+     - The check banks' clock leads fall by 13 to 18 ps from the global routes to the extracted
+       detailed routes, out of the 30 to 50 ps window that keeps the memory hold repair small.
+     - low
+     - The same ECO resizes the tap of every memory outside the window on the extracted routes,
+       scored on all fourteen leads, for up to three rounds.
+     - ``make memory-leads`` on the release layout of ``ldpc_dec``
+     - Missed: ``u_sym_bank_4`` at 24.5 ps on ``ldpc_dec`` (57772f2), listed in
+       ``signoff/pending``; the derivative passes without the ECO.
+   * - 63
+     - The top drives an input straight from a wire at 0 ps of minimum delay. Releases 1.2 and 2.0
+       stitched the chains and repaired hold again, and no run measured input hold in that
+       condition on their layouts.
+     - medium
+     - ``make input-hold`` times every input that way on the final layout, in ``make signoff``; seen
+       to fail with every input 40 ps early.
+     - ``make input-hold`` on both release layouts
+     - Passes: +15.04 ps on ``ldpc_dec``, +22.22 ps on ``ldpc_dec_dual`` (57772f2).
 
 Tests and runs
 ==============
@@ -592,7 +641,7 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
    * - ``make syndrome-order``
      - a checker bound into the CNU over the 12 testbench runs: the 8 emitted syndromes of each check
        are the stored message, in non-decreasing cost, with distinct gf values in the slots whose
-       tag is not 15 (31,373 checks)
+       tag is not 15 (53,517 checks)
      - passes in both simulators
    * - ``tests/bank``, ``tests/hold``, ``tests/top``
      - the memory wrapper's registered strobes and read data against a reference (5,738 cycles); the
@@ -621,7 +670,8 @@ in ``tests/cases/`` and pass both in Verilator and in the four-state simulator.
        compared bit for bit
      - passes
    * - +test=regs
-     - register access, strobes, responses and the interrupt
+     - register access, strobes, responses and the interrupt, and writes whose address and data
+       beats come in different cycles, in both orders
      - passes
    * - +test=fullscale, +test=duplicate
      - full-scale LLRs with cost saturation, and forced grid duplicates

@@ -12,15 +12,15 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
 ``interface.rst``.
 
-The current release is 1.2, a respin of the release 1.1 function from the same sources. Its ports,
-pins, outline, M7 reserve and abstract are those of 1.1 and 1.0, byte for byte, so a top floorplanned
-and routed for 1.1 takes 1.2 with the new timing models and nothing else changed. Inside, 1.2 has
-clock gates on 2,282 flops, new scan chain orders, fewer hold cells and new memory clock taps, and
-draws less power. Figures of 1.2 come from ``make signoff`` and ``signoff run --release`` on one
-clean checkout of commit 1e66450, recorded in ``runs/2026-12-23-release-1.2.rst``. Figures that
-name 1.1 come from the release 1.1 run of commit ec9ebfb (``runs/2026-12-22-release-1.1.rst``), and
-those that name 1.0 from ``runs/2026-12-21-release-1.0.rst``. "Sign-off" names the ``signoff``
-tool's run, and "the views" the files that ``make views`` wrote in it.
+The current release is 2.1. Its register block takes the AXI4-Lite write address and write data on
+their own handshakes (``interface.rst``, AXI4-Lite), and both blocks are laid out again with it. The
+ports, pins, outline, M7 reserve and abstract are those of 1.2 (and of 1.1 and 1.0), byte for byte,
+so a top floorplanned and routed for them takes 2.1 with the new timing models, netlist, SPEF and
+GDS. The top's IR share is now fixed (`Supply`_). Figures of 2.1 come from ``make signoff`` on a
+clean checkout of commit 57772f2, whose ``ldpc_dec`` sign-off was run again at 1561d77 with the
+release 1.2 goal on the drop taken out (``runs/2026-12-24-release-2.1.rst``). Figures that name 1.2,
+1.1 or 1.0 come from those releases' records in ``runs/``. "Sign-off" names the ``signoff`` tool's
+run, and "the views" the files that ``make views`` wrote in it.
 
 Instantiation
 =============
@@ -61,6 +61,9 @@ arrival at the registers that meet the ports, from the clock pin, at each corner
 ===============  ==========  ==========  ==========
 clock            SS          TT          FF
 ===============  ==========  ==========  ==========
+core_clk, 2.1    269.7 ps    196.0 ps    155.4 ps
+axi_clk, 2.1     271.8 ps    199.7 ps    157.1 ps
+offset, 2.1      +2.1 ps     +3.7 ps     +1.8 ps
 core_clk, 1.2    253.7 ps    184.7 ps    146.9 ps
 axi_clk, 1.2     270.5 ps    198.6 ps    156.3 ps
 offset, 1.2      +16.8 ps    +13.9 ps    +9.4 ps
@@ -72,15 +75,14 @@ axi_clk, 1.0     262.3 ps    193.8 ps    153.1 ps
 offset, 1.0      +11.2 ps    +10.3 ps    +6.3 ps
 ===============  ==========  ==========  ==========
 
-The offset is axi_clk's arrival less core_clk's. Release 1.2 keeps each clock within 25 ps of its
-1.1 insertion at SS and FF, so a top whose tree was balanced for 1.1 stays balanced; sign-off's goals
-hold these bounds. The project's own clock report (``final clock insertion`` in the layout log, the
-mean over all registers of each clock on the router's extraction) gives core_clk 287.2 ps and axi_clk 291.6 ps at SS (offset +4.3 ps), and 164.1 ps and 167.5 ps at FF (offset +3.4 ps) for 1.2.
+The offset is axi_clk's arrival less core_clk's. Releases 1.2 and 2.1 keep each clock within 25 ps
+of its 1.1 insertion at SS and FF, so a top whose tree was balanced for 1.1 stays balanced; sign-off's
+goals hold these bounds.
 
 The timing models carry these insertion delays in their arcs, so a top timed with them sees the
 ports' true timing wherever its tree ends. For balanced interfaces, the top's tree should reach the
 two clock pins earlier than its own registers by the block's insertion delay, as for a sink with
-that latency behind it (for core_clk 251 ps at SS and 147 ps at FF). A tree that ends at the pins
+that latency behind it (for core_clk 270 ps at SS and 155 ps at FF). A tree that ends at the pins
 like any other sink leaves the block's registers late by that much, and the models then charge it
 to the top's paths to and from the block.
 
@@ -90,38 +92,31 @@ Offset allowed at the clock pins
 A skew between the two clock pins moves every path between the two clocks. A later axi_clk pin
 takes hold margin from the core-to-axi paths; an earlier one takes hold margin from the axi-to-core
 paths. ``make clock-crossing`` reads the views' netlist, SPEF and functional SDC in OpenSTA at each
-corner, and fails if either way allows less than 25 ps. For release 1.2:
+corner, and fails if either way allows less than 25 ps. For release 2.1:
 
 =======  =========  =========  ==========  ==========
 corner   launch     capture    setup       hold
 =======  =========  =========  ==========  ==========
-SS       core_clk   axi_clk    454.3 ps    90.1 ps
-SS       axi_clk    core_clk   631.9 ps    172.1 ps
-FF       core_clk   axi_clk    764.1 ps    44.0 ps
-FF       axi_clk    core_clk   864.2 ps    71.3 ps
+SS       core_clk   axi_clk    343.6 ps    120.1 ps
+SS       axi_clk    core_clk   638.1 ps    168.5 ps
+FF       core_clk   axi_clk    721.4 ps    45.4 ps
+FF       axi_clk    core_clk   864.8 ps    70.8 ps
 =======  =========  =========  ==========  ==========
 
-Sign-off's own worst hold slacks between the clocks in 1.2 are +37.6 ps (core to axi) and +74.6 ps (axi to core) at FF, and +76.0 ps and +179.7 ps at SS. The tighter of the two
-readings bounds the offset:
+So the axi_clk pin may lag the core_clk pin by 45 ps and lead it by 70 ps at FF, and by 120 and
+168 ps at SS, on the views. In 1.2, sign-off's own worst hold slacks between the clocks read 6 ps
+less lag at FF than the views (37.6 against 44.0 ps); for 2.1 they were not read out.
 
-=======  ==========================  ===========================
-corner   axi_clk pin may lag by      axi_clk pin may lead by
-=======  ==========================  ===========================
-FF       37 ps (sign-off hold)       71 ps (views hold)
-SS       76 ps (sign-off hold)       172 ps (views hold)
-=======  ==========================  ===========================
-
-The top must keep the axi_clk pin within 25 ps of the core_clk pin each way. Release 1.1 allowed
-42 ps of lag and 53 ps of lead at FF, from ECO 1's hold repair. Release 1.2 gets its offset from
-the main flow: its hold repair, after the tree and on the global routes, gives the paths between
-the two clocks 32 ps more hold uncertainty in both directions and takes it off before anything is
-written. Release 1.0 allowed only 7 ps of lag at FF.
+The top must keep the axi_clk pin within 25 ps of the core_clk pin each way. The hold repair, after
+the tree and on the global routes, gives the paths between the two clocks 32 ps more hold
+uncertainty in both directions and takes it off before anything is written. The repair on the
+detailed routes adds no such margin.
 
 Clock pins
 ----------
 
 Each clock pin was closed with a ``BUFx4_ASAP7_75t_R`` driving it. Sign-off's worst clock slew at
-a register clock pin is 31.2 ps at TT in 1.2 (1.1: 27.2 ps), against the limit of 60 ps, with that driver. A slower edge at
+a register clock pin is 30.7 ps at TT in 2.1, against the limit of 60 ps, with that driver. A slower edge at
 the pin adds to the first stage of the tree.
 
 Resets
@@ -158,10 +153,11 @@ and 35 ps (setup) and 8 ps (hold) of clock uncertainty.
 Conditions that the timing models assume:
 
 * Input hold holds with no driver cell and 0 ps of minimum delay. The layout repairs input hold as
-  if every input arrived 15 ps early. The worst input hold slack with no driver is +17.98 ps
-  (``scan_in[0]``, measured on the layout of commit 3e7b847, which the release rebuilt byte for
-  byte; ``runs/2026-12-21-input-hold.rst``). The timing models are written without the input
-  driver, so that its delay is not counted into their arcs.
+  if every input arrived 15 ps early. ``make input-hold`` times every input in that condition at FF
+  on the final layout, in ``make signoff``. The worst slack is +15.04 ps (``scan_in[0]``) on
+  ``ldpc_dec`` and +22.22 ps (``axi_rst_n``) on ``ldpc_dec_dual``, both on the release 2.1 layouts
+  of commit 57772f2, over the 142 inputs that have a hold path. The timing models are written
+  without the input driver, so that its delay is not counted into their arcs.
 * scan_en is held at 0 in functional mode. Neither model times a path from scan_en; see `Scan`_.
 * The two clock pins are aligned as `Offset allowed at the clock pins`_ says.
 
@@ -228,33 +224,31 @@ abstract has its supply pins: 968 feed points for each rail on each of the two e
 `Pin map`_). The top's own M7 straps continue the block's on the same tracks from both edges, and no
 top shape touches a strap elsewhere.
 
+The requirements limit the static drop to 3% of 0.7 V per rail, shared between the levels because
+their drops add. The block's share is 1.5% (10.5 mV) on either rail, from its strap ends to its
+cells, and a goal of its locked limits. The top keeps the other 1.5% (10.5 mV) for its own grid, from
+its bumps to the block's strap ends, at the block's current. ``ldpc_dec_ir_budget_mv`` in the set-up
+script holds the block's share.
+
 Sign-off's static drop analysis feeds each rail at exactly these strap ends (1,936 points a rail),
 at the workload's power:
 
-========  =========  ==========  ============  ======================  ======================
-rail      drop       of 0.7 V    block share   share left for the top  1.1
-========  =========  ==========  ============  ======================  ======================
-VDD       6.17 mV    0.88%       3% (21 mV)    2.12% (14.83 mV)        6.16 mV, 14.84 mV left
-VSS       6.04 mV    0.86%       3% (21 mV)    2.14% (14.96 mV)        6.64 mV, 14.36 mV left
-========  =========  ==========  ============  ======================  ======================
+========  =========  ==========  ================  ================
+rail      drop       of 0.7 V    block share       top share
+========  =========  ==========  ================  ================
+VDD       6.38 mV    0.91%       1.5% (10.5 mV)    1.5% (10.5 mV)
+VSS       6.89 mV    0.98%       1.5% (10.5 mV)    1.5% (10.5 mV)
+========  =========  ==========  ================  ================
 
-The drop is measured from the strap ends to the cells. The drops of the levels add, so if the chip
-is held to 3% of the supply overall, the top's grid may drop at most 2.12% (14.83 mV, set by VDD) from its bumps to
-the block's strap ends, at the block's current. The block's power is 44.3 mW at TT over the
-workload, so each rail carries about 63 mA, spread over 968 straps of each rail.
-
-The release 1.1 notes gave the top 2.05% (14.36 mV), set by its VSS rail. Release 1.2 drops less on
-VSS and 0.01 mV more on VDD, so that share still holds on both rails, but the VDD share that the 1.1
-notes listed shrinks from 14.84 to 14.83 mV.
-
+The block's power is 44.3 mW at TT over the workload, so each rail carries about 63 mA, spread over
+968 straps of each rail.
 
 Scan
 ====
 
-The block has 8 scan chains of ``SDFH`` flops, 12,283 flops in all in releases 1.2 and 1.1 (12,249 in
-1.0, and chain 7 one of 151). Chains 0 to 6 shift on core_clk
+The block has 8 scan chains of ``SDFH`` flops, 12,304 flops in all. Chains 0 to 6 shift on core_clk
 and chain 7 on axi_clk, so no chain crosses a clock. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+``scan_out[i]``. The table is that of the delivered netlist of release 2.1.
 
 ======  ==========  ======  ===========
 chain   clock       flops   output
@@ -266,17 +260,17 @@ chain   clock       flops   output
 4       core_clk    1,728   as sent
 5       core_clk    1,728   as sent
 6       core_clk    1,729   inverted
-7       axi_clk     185     inverted
+7       axi_clk     206     as sent
 ======  ==========  ======  ===========
 
 The ASAP7 scan flop has only an inverted output, so every flop inverts the data that it passes on,
-and a few scan paths also pass through an inverter (0 to 16 in a chain). The last column is the
+and a few scan paths also pass through an inverter (0 to 18 in a chain). The last column is the
 parity of all inversions along the chain, flops and inverters together, as the release run's scan
 shift check traced it in the netlist and measured it in a simulation of the final netlist. The
 chains are stitched anew at every placement, and from release 1.2 again after the clock tree and on
 the global routes, in order of clock arrival, so the order, the lengths and the parity belong to the
-delivered netlist and are rechecked with it. The 300 clock gates that synthesis adds in 1.2 take
-scan_en as their test enable, like the 10 of the RTL, so every gate is open in shift.
+delivered netlist and are rechecked with it. The 303 clock gates that synthesis adds take scan_en
+as their test enable, like the 10 of the RTL, so every gate is open in shift.
 
 * Shift runs both clocks at 100 MHz (the shift mode's constraints). The longest chain sets a load or
   an unload at 1,729 cycles, 17.29 us.
@@ -291,9 +285,9 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the final database into ``build/layout/views/``, with a
-``manifest.txt`` of the files' SHA-256 checksums. The abstract of 1.2 is byte-identical to that of
-1.1 and 1.0, and ``make pin-map-check`` holds its pin map to ``pin_map.rst``. The Liberty, netlist,
-SPEF and SDC files of 1.2 are new. The views are build results and are not kept in the repository;
+``manifest.txt`` of the files' SHA-256 checksums. The abstract of 2.1 is byte-identical to that of
+1.2, 1.1 and 1.0, and ``make pin-map-check`` holds its pin map to ``pin_map.rst``. The GDS, Liberty,
+netlist, SPEF, SDC files and set-up script of 2.1 are new. The views are build results and are not kept in the repository;
 the release record lists the checksums of the released set. The layout flow is repeatable at its
 fixed thread count, and the GDS's build dates are cleared, so a rebuild of the release commit gives
 the same files. Releases 1.0 and 1.1 are rebuilt from ec9ebfb as the README says.
@@ -347,12 +341,11 @@ describe the block alone; at the top, the timing models stand in for the block.
 The two-unit derivative ldpc_dec_dual
 =====================================
 
-Release 2.0 adds ``ldpc_dec_dual``, the same decoder with two check-node units, as a block of its
-own: 550 cycles an iteration and 1,988 Mbit/s on the workload, against 1,054 cycles and
-1,043 Mbit/s. ``ldpc_dec`` stays as released in 1.2; a chip takes either block. Everything in the
-sections above holds for the derivative with the differences below. Its figures come from ``make
-signoff`` and ``signoff run --release`` on one clean checkout of commit 70dc59e
-(``runs/2026-12-23-release-2.0.rst``).
+``ldpc_dec_dual`` is the same decoder with two check-node units, as a block of its own: 550 cycles
+an iteration and 1,988 Mbit/s on the workload, against 1,054 cycles and 1,043 Mbit/s. A chip takes
+either block. Everything in the sections above holds for the derivative with the differences below.
+Its figures come from the release 2.1 run of ``make signoff`` on a clean checkout of commit 57772f2
+(``runs/2026-12-24-release-2.1.rst``). Its abstract is that of release 2.0, byte for byte.
 
 Instantiation and placement
 ---------------------------
@@ -382,35 +375,35 @@ Sign-off's mean rising-edge arrival at the registers that meet the ports, from t
 ================  ==========  ==========  ==========
 clock             SS          TT          FF
 ================  ==========  ==========  ==========
-core_clk          286.4 ps    209.3 ps    166.1 ps
-axi_clk           294.6 ps    216.4 ps    170.2 ps
-offset            +8.2 ps     +7.1 ps     +4.1 ps
+core_clk          293.1 ps    217.0 ps    174.0 ps
+axi_clk           318.8 ps    235.5 ps    186.0 ps
+offset            +25.7 ps    +18.5 ps    +12.0 ps
 ================  ==========  ==========  ==========
 
-The tree is a level deeper than that of ``ldpc_dec``, so the derivative's insertion is about
-33 ps longer at SS. A top that holds both blocks balances each against its own figures.
+The tree is a level deeper than that of ``ldpc_dec``, so the derivative's insertion is longer. A top
+that holds both blocks balances each against its own figures.
 
-``make clock-crossing`` on the derivative's views, and sign-off's worst hold slacks between the
-clocks, give the offset allowed between the two clock pins:
+``make clock-crossing`` on the derivative's views gives the offset allowed between the two clock
+pins:
 
 =======  =========  =========  ==========  ==========
 corner   launch     capture    setup       hold
 =======  =========  =========  ==========  ==========
-SS       core_clk   axi_clk    294.5 ps    115.3 ps
-SS       axi_clk    core_clk   653.8 ps    156.1 ps
-FF       core_clk   axi_clk    702.8 ps    42.4 ps
-FF       axi_clk    core_clk   873.4 ps    63.5 ps
+SS       core_clk   axi_clk    299.4 ps    114.3 ps
+SS       axi_clk    core_clk   557.5 ps    192.8 ps
+FF       core_clk   axi_clk    705.6 ps    37.6 ps
+FF       axi_clk    core_clk   825.6 ps    77.7 ps
 =======  =========  =========  ==========  ==========
 
-So the axi_clk pin may lag the core_clk pin by 42 ps and lead it by 63 ps at FF, and by 115 and
-156 ps at SS, on the views. Sign-off's own hold slacks between the two clocks were not read out for
-the derivative; its worst hold slack at FF over all paths is +2.6 ps, inside core_clk.
+So the axi_clk pin may lag the core_clk pin by 37 ps and lead it by 77 ps at FF, and by 114 and
+192 ps at SS, on the views. Sign-off's own hold slacks between the two clocks were not read out for
+the derivative.
 
 The top must keep the axi_clk pin within 25 ps of the core_clk pin each way, as for ``ldpc_dec``.
-Sign-off's worst clock slew at a register clock pin is 33.5 ps at TT with a
+Sign-off's worst clock slew at a register clock pin is 28.3 ps at TT with a
 ``BUFx4_ASAP7_75t_R`` at each clock pin, against 60 ps.
 
-Inside the block the worst hold slack is +2.6 ps at FF, in sign-off of the block alone. No flat
+Inside the block the worst hold slack is +4.9 ps at FF, in sign-off of the block alone. No flat
 timing of a top with the block has been run.
 
 Port timing
@@ -426,23 +419,21 @@ Supply and the top's IR share
 
 The grid is that of ``ldpc_dec`` over the derivative's core: M7 straps on both free tracks of every
 three, VSS at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um (k = 0 to 1,192), fed only at
-their north and south ends, 2,386 feed points a rail. The block's power is 54.6 mW at TT on the
-workload, of which 28.0 mW are the 14 memories, so each rail carries about 78 mA.
+their north and south ends, 2,386 feed points a rail. The block's power is 54.9 mW at TT on the
+workload, of which 28.1 mW are the 14 memories, so each rail carries about 78 mA.
 
-The block's share of the 3% static drop is 1.5% (10.5 mV) on either rail, a goal of its locked
-limits. Sign-off measures, with the feed points at the strap ends:
+The shares are those of ``ldpc_dec`` (`Supply`_): 1.5% (10.5 mV) on either rail for the block, a
+goal of its locked limits, and the other 1.5% for the top. Sign-off measures, with the feed points
+at the strap ends:
 
-========  =========  ==========  ======================  ======================
-rail      drop       of 0.7 V    block goal              share left for the top
-========  =========  ==========  ======================  ======================
-VDD       7.61 mV   1.09%       1.5% (10.5 mV)          1.91% (13.39 mV)
-VSS       7.81 mV   1.12%       1.5% (10.5 mV)          1.88% (13.19 mV)
-========  =========  ==========  ======================  ======================
+========  =========  ==========  ================  ================
+rail      drop       of 0.7 V    block share       top share
+========  =========  ==========  ================  ================
+VDD       7.26 mV    1.04%       1.5% (10.5 mV)    1.5% (10.5 mV)
+VSS       7.45 mV    1.06%       1.5% (10.5 mV)    1.5% (10.5 mV)
+========  =========  ==========  ================  ================
 
-The share left for the top is 21 mV less the block's measured drop on that rail, so the top's grid
-may drop at most 1.88% (13.19 mV, set by VSS) from its bumps to the derivative's strap ends, at the block's current.
-``ldpc_dec_dual_ir_budget_mv`` in the set-up script holds the goal, 10.5 mV; the measured figures
-above are what the top may count on.
+``ldpc_dec_dual_ir_budget_mv`` in the set-up script holds the block's share, 10.5 mV.
 
 Scan
 ----
@@ -459,16 +450,16 @@ chain   clock       flops   output
 4       core_clk    2,982   as sent
 5       core_clk    2,982   as sent
 6       core_clk    2,982   as sent
-7       axi_clk     185     inverted
+7       axi_clk     206     as sent
 ======  ==========  ======  ===========
 
 The last column is the parity of all inversions along the chain, as the release run's scan shift
-check traced it in the final netlist and measured it in a simulation of that netlist, 21,057 flops
+check traced it in the final netlist and measured it in a simulation of that netlist, 21,078 flops
 in all.
 
 The longest chain sets a load or an unload at 2,982 cycles, 29.82 us at 100 MHz. scan_en is buffered
 inside the block and reaches every scan flop and memory within 4 core_clk periods, as in
-``ldpc_dec``. All 473 clock gates, those of the RTL and those that synthesis adds, take scan_en as
+``ldpc_dec``. All 476 clock gates, those of the RTL and those that synthesis adds, take scan_en as
 their test enable (the floorplan check counts them).
 
 Hand-off views of the derivative
@@ -491,8 +482,9 @@ What the views rest on
   figure and the static drop rest on it, so both are estimates.
 * The GDS holds the 14 memories as empty cells. The chip's GDS must take their layout from the
   memory supplier, and the block's DRC was run on a GDS without it.
-* DRC is sampled by window: the release run and 14 further draws on the same GDS covered 276 of the
-  die's 280 windows, all clean; the other four were not checked (the release record lists them).
+* DRC is sampled by window: the release 2.1 run's draw covered 56 of the die's 280 windows of
+  ``ldpc_dec`` and 82 of the 408 of ``ldpc_dec_dual``, all clean; the other windows of the 2.1 GDS
+  were not checked.
   The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins.
 * The timing models and the SDC files are written at SS and FF only. TT figures come from sign-off.
 * The views were checked against each other and read in OpenSTA; no top has been built with them.

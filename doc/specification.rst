@@ -323,7 +323,7 @@ counted. The other six edges contribute only their v_{j,0} to S0.
 The requirements name an insertion sorter that emits the 8 best syndromes, one per cycle, with
 duplicates removed. The design has none, because duplicate removal ahead of selection and the cost
 order of the selection already give that output. ``make syndrome-order`` checks the rule above on
-every check that the unit processes in the testbench runs (31,373 checks in the 12 runs).
+every check that the unit processes in the testbench runs (53,517 checks in the 12 runs).
 
 Write-back
 ----------
@@ -656,16 +656,24 @@ the register tree and be tapped about 40 ps ahead of their bank-side input regis
 macro hold at the fast corner is then met with few buffers, and the read path, which has the most
 slack, pays for it.
 
-Each tap is a BUFx12 of its own, fed from one of the four tree nets above the leaf that clocks most
-of the bank's registers, and placed beside that net's driver, halfway or beside the memory. Release
+Each tap is a BUFx12 of its own, fed from the leaf net that clocks most of the bank's registers or
+from one of the four tree nets above it, and placed beside that net's driver, halfway or beside the memory. Release
 1.1 chose the taps at the tree on the placement estimate, which times a long tap wire at M5's
 resistance, and its routed leads spread from 10.8 to 71.3 ps at FF. From release 1.2 the route stage
 chooses every tap again on incremental global routes, where the delay that a tap wire adds to the
 registers below its tree net is seen as routed, and counts a late pin three times, because an early
 one can be trimmed. A tap still under 32 ps then gets a BUFx16f or BUFx24, and a memory over 47 ps
 gets the weaker tap buffer (BUFx10 down to BUFx4) that brings it closest to 42 ps. A buffer in front
-of the pins would add about 30 ps even at BUFx12, because a memory's two clock pins take 50 fF. Every lead at FF must lie within 30 to 50 ps on the router's
-extraction (``make memory-leads``).
+of the pins would add about 30 ps even at BUFx12, because a memory's two clock pins take 50 fF. Every
+lead at FF must lie within 30 to 50 ps on the router's extraction (``make memory-leads``).
+
+From the global routes to the extraction of the detailed routes the two check banks lose 13 to
+18 ps of lead, and a shift path between flops on different branches of the tree can lose 9 ps of
+hold. ``ldpc_dec`` therefore extracts its detailed routes and repairs them as an ECO before the fill
+(``flow/route_eco.tcl``). A memory outside 30 to 50 ps gets the tap buffer that brings the fourteen
+leads closest to the window and to 42 ps, in up to three rounds of placing, routing and extracting,
+since taps share tree nets. Hold is then repaired to 3 ps on the extracted routes, with no extra
+margin between the two clocks.
 
 Pins
 ----
@@ -705,7 +713,10 @@ flops and each further pass the next 4 ps of arrival. A shift then enters a flop
 4 ps later than the one before it, and a step from one pass to the next goes to an earlier clock.
 Shift paths need hold delay only where that order leaves too little of the launching flop's
 clock-to-output, about 15 ps after uncertainty and on-chip variation. In release 1.1, whose chains
-ran by location alone, 2,558 of the 4,245 hold cells stood on scan inputs.
+ran by location alone, 2,558 of the 4,245 hold cells stood on scan inputs. The restitch loads each
+chain flop's output with a new scan input and the last flop of each chain with the scan-out gate,
+so the route stage repairs design rules and setup once more after it. On the first layout of
+release 2.1 it had taken setup on the global routes from +17.2 to -41.1 ps.
 
 The length of each chain in the delivered netlist, and the shift time of a load, are given in the
 integration notes (Scan).
@@ -778,9 +789,9 @@ own power, and the kit's view charges 1.345 pJ per clock edge on each of its two
 power and leakage groups, written at build time by ``scripts/memory_lib.py``. The first power run
 must show about 28 mW of macro power.
 
-Sign-off measures 45.1 mW on the workload at the typical corner, of which 28.0 mW are the memories.
-The static drop is 6.27 mV (0.90%) on VDD and 6.07 mV (0.87%) on VSS, with the feed points at the
-north and south strap ends (``runs/2026-12-21-recorded-signoff.rst``). This is well below the
+Sign-off measures 44.3 mW on the workload at the typical corner, of which 28.0 mW are the memories.
+The static drop is 6.38 mV (0.91%) on VDD and 6.89 mV (0.98%) on VSS, with the feed points at the
+north and south strap ends (release 2.1, ``runs/2026-12-24-release-2.1.rst``). This is well below the
 estimate above, because the memories sit in the north and south rows next to the feed points, and
 the logic in the central band draws only about 17 mW. These figures rest on the specification's
 2 mW a memory, so they are estimates.
@@ -938,19 +949,13 @@ placer.
 Clocking and scan of the derivative
 -----------------------------------
 
-The tree, memory taps, scan order and hold repair are release 1.2's, with three settings of the
-derivative's own. Each clock gate gets the smallest LVT ICG (ICGx1 to ICGx8DC) whose output slew
-stays within 40 ps at SS, and the repairs leave it alone. A memory tap may hang on any of the five
-tree nets nearest the leaf of its bank's registers, one more than in ``ldpc_dec``, because the tree
-is a level deeper. A memory that leads by more than 47 ps on the routes gets a weaker tap buffer,
-as in ``ldpc_dec``. After the scan chains are stitched again on the global routes, the route stage
-repairs design rules and setup once more: the restitch loads each chain flop's output with a new
-scan input and the last flop of each chain with the scan-out gate at the south pins, which on the
-derivative cost 39 ps of setup on the global routes and left one net at 320.2 ps of slew in
-sign-off. The derivation is in ``runs/2026-12-23-dual-layouts.rst``.
-
-Seven chains on core_clk hold 2,981 or 2,982 flops and chain 7 holds the 185 axi_clk flops. A load
-takes 2,982 shift cycles, 29.8 us at 100 MHz.
+The tree, memory taps, scan order, hold repair and the repair after the restitch are those of
+``ldpc_dec``, with two differences. Each clock gate gets the smallest LVT ICG (ICGx1 to ICGx8DC)
+whose output slew stays within 40 ps at SS, and the repairs leave it alone. The derivative has no
+ECO on its detailed routes, because its leads and hold held without one. Without the repair after
+the restitch, the derivative lost 39 ps of setup on the global routes and kept one net at 320.2 ps
+of slew in sign-off (``runs/2026-12-23-dual-layouts.rst``). Its chain lengths are in the
+integration notes.
 
 Power grid of the derivative
 ----------------------------
@@ -959,17 +964,16 @@ The derivative keeps the grid of `Power grid and IR drop`_, drawn over its own c
 M5 straps of 0.216 um every 2.16 um per net, M6 straps of 0.288 um at a 5.4 um pitch, and M7 on both
 free tracks of every three, fed at both ends of every M7 strap. That gives 1,193 M7 straps a rail,
 VSS at x = 2.192 + 0.192 k um and VDD at x = 2.256 + 0.192 k um (k = 0 to 1,192), and 2,386 feed
-points a rail. Its limit is a goal of its own, 10.5 mV per rail (1.5% of 0.7 V), so that the top
-keeps half of the 3%.
+points a rail. Its share of the drop is that of ``ldpc_dec``, 10.5 mV per rail (1.5% of 0.7 V).
 
 The straps were sized with the model of `Power grid and IR drop`_. For the derivative's die,
 H / W = 164.160 / 233.280 = 0.704, so M7 alone gives 0.211 ohm x I, M5 alone 0.405 ohm x I and the
-two together 0.139 ohm x I. Sign-off measures 54.6 mW on the workload at TT, about 78 mA a rail,
+two together 0.139 ohm x I. Sign-off measures 54.9 mW on the workload at TT, about 78 mA a rail,
 which the model turns into 10.8 mV under a load spread evenly over the die. About half of that
 current is the 14 memories' 28 mW, which sit in the north and south rows beside the feed points;
 the logic's 26.5 mW alone gives about 5.3 mV. The plan expected about 11.5 mV and
-planned more straps in the band between the memory rows. Sign-off measures 7.61 mV on VDD and
-7.81 mV on VSS (``runs/2026-12-23-release-2.0.rst``), 2.7 mV or more under the goal, so the band was
+planned more straps in the band between the memory rows. Sign-off measures 7.26 mV on VDD and
+7.45 mV on VSS (``runs/2026-12-24-release-2.1.rst``), 3 mV or more under the share, so the band was
 not strengthened: straps there would take M5 tracks where the two units' lanes route most densely.
 Should a later change need them, M5 straps at half the pitch in the band (f = 0.2) would take the
 band's part of the model from 0.139 to 0.103 ohm x I.
@@ -979,14 +983,15 @@ Status
 
 The model, the RTL and the testbench are in place, and the model's tests, every testbench run and
 the CNU unit test pass (see ``design_review.rst``). Both ``ldpc_dec`` and ``ldpc_dec_dual`` have been
-taken to GDS, and the whole sign-off has run on each in both modes at all corners (release 2.0). The
+taken to GDS, and the whole sign-off has run on each in both modes at all corners (release 2.1). The
 results and the open items are in the README and ``runs/``.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit b0f4209, the last change to ``rtl/``. From here, a change to the RTL
-needs a reason from a report, a review or a failing test. The outline that the 50% starting
+The RTL was frozen at commit b0f4209. Since then a change to the RTL has needed a reason from a
+report, a review or a failing test: ECO 1's failed-frame interrupt (release 1.1), the top of the
+two-unit derivative (release 2.0) and the register block's write channels (release 2.1). The outline that the 50% starting
 utilization gave is:
 
 ==========  ======================  ==============

@@ -48,9 +48,26 @@ signoff-6  70dc59e dual, recorded     +63.8        0           +2.6    18 adj.  
 signoff-7  70dc59e ldpc_dec, recorded +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-2.0.rst``
 release-5  70dc59e dual, --release    +63.8        0           +2.6    18 adj.   0          17,126 (s/o) ``2026-12-23-release-2.0.rst``
 release-6  70dc59e ldpc_dec, --rel.   +42.1        0           +7.9    0         0          9,584 (s/o)  ``2026-12-23-release-2.0.rst``
+dec21-1    b9fe3d7 routed, s/o timing +27.4 (s/o)  0           +4.0    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-2    00f3338 routed, s/o timing +41.5 (s/o)  0           +6.0    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-3    c8a251e routed, s/o timing +57.0 (s/o)  0           -0.65   0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-4    6b53413 routed, s/o timing +31.3 (s/o)  0           +5.9    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-5    2b6baee routed, s/o timing +58.0 (s/o)  0           -0.06   0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-6/7  uncomm. routed, ECO        +37.1 (flow) 0           +9.0    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-8    uncomm. routed, s/o timing +56.7 (s/o)  0           +2.4    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+dec21-9    aba8ccd routed, s/o timing +57.2 (s/o)  0           +3.1    0         n/a        n/a          ``2026-12-24-release-2.1.rst``
+signoff-8  57772f2 dual, recorded     +76.7        0           +4.9    0         0          17,106 (s/o) ``2026-12-24-release-2.1.rst``
+signoff-9  57772f2 dec, goal missed   +57.2        0           +3.1    0         0          9,625 (s/o)  ``2026-12-24-release-2.1.rst``
+signoff-10 1561d77 ldpc_dec, recorded +57.2        0           +3.1    0         0          9,625 (s/o)  ``2026-12-24-release-2.1.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
-Hold is the worst hold slack at the fast corner (FF). The runs of release 2.0 are those of the
+Hold is the worst hold slack at the fast corner (FF). The runs of release 2.1 are the nine layouts
+of ``ldpc_dec`` with the repaired register block (dec21-1 to dec21-9), each through sign-off's slack and electrical
+groups except dec21-6 and dec21-7, whose figures are the flow's own, and the release run of both
+designs: signoff-8 and signoff-9 from one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of 57772f2, and signoff-10 the sign-off of ``ldpc_dec`` again on the same build at
+1561d77, which takes out the release 1.2 goal on the drop. ``runs/signoff.csv`` now holds the
+``ldpc_dec_dual`` rows of signoff-8 and the ``ldpc_dec`` rows of signoff-10. The runs of release 2.0 are those of the
 two-unit derivative ``ldpc_dec_dual`` and the release run of both designs. dsyn-1 is the
 derivative's first synthesis with release 1.2's flow. dual-1 and dual-2 were taken with scripts that
 were changed before they were committed in 0e0653e (clock gates sized by the repair, then by their
@@ -74,10 +91,10 @@ the first release run of the respin, whose VDD drop was 6.56 mV. ir-8a and ir-8b
 it, routed and run through sign-off's IR check alone (VDD 6.18 mV both; ir-8a missed a memory
 lead), and taps-5 the same with taps on a fifth tree level, stopped at its memory leads; their
 slack is the flow's own final figure. signoff-5 and release-4 are release 1.2.
-``runs/signoff.csv`` holds the figures of signoff-5 as ``ldpc_dec`` and those of release 1.1 as
+At its release, ``runs/signoff.csv`` held the figures of signoff-5 as ``ldpc_dec`` and those of release 1.1 as
 ``ldpc_dec_eco1``. The run rebuild-1 is the scripts of e350c82 with the scan
 output buffer, rebuilt on a new machine; route-3 gives the flow's own final figures (worst setup path from the feed
-registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). ``runs/signoff.csv`` holds the figures of
+registers into a VN lane, at +23.7 ps against +37.8 ps in sign-off). At release 1.0, ``runs/signoff.csv`` held the figures of
 signoff-3, the release run on a clean checkout; release-1, release 1.0, rebuilt the same layout on a clean
 checkout of 9ec915b and wrote the same figures, then passed ``signoff run --release`` on that build. The runs release-2 and eco1-rel are one ``make signoff
 SIGNOFF_ARGS=--record`` of a clean checkout of ec9ebfb, which rebuilt release 1.0 byte for byte and

@@ -4,35 +4,35 @@ ldpc_dec,bench_cycles,53086
 ldpc_dec,bench_iteration_cycles,1054
 ldpc_dec,bench_round_trip_cycles,22
 ldpc_dec,bench_throughput_mbps,1043.1
-ldpc_dec,cell_area_um2,9584.37
+ldpc_dec,cell_area_um2,9624.81
 ldpc_dec,core_area_um2,24877
 ldpc_dec,die_area_um2,26276.7
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.007863
+ldpc_dec,hold_slack_ns,0.00309
 ldpc_dec,period_ns,1.111
-ldpc_dec,power_mw,44.3436
-ldpc_dec,setup_slack_ns,0.042126
-ldpc_dec,synth_cells,55141
-ldpc_dec,timed_endpoints,52916
-ldpc_dec,wire_length_um,539538
+ldpc_dec,power_mw,44.3428
+ldpc_dec,setup_slack_ns,0.057244
+ldpc_dec,synth_cells,55179
+ldpc_dec,timed_endpoints,53006
+ldpc_dec,wire_length_um,556135
 ldpc_dec_dual,bench_check_interval_cycles,8
 ldpc_dec_dual,bench_cycles,27886
 ldpc_dec_dual,bench_iteration_cycles,550
 ldpc_dec_dual,bench_round_trip_cycles,22
 ldpc_dec_dual,bench_throughput_mbps,1988.3
-ldpc_dec_dual,cell_area_um2,17126.4
+ldpc_dec_dual,cell_area_um2,17106
 ldpc_dec_dual,core_area_um2,36597
 ldpc_dec_dual,die_area_um2,38295.2
 ldpc_dec_dual,excepted_endpoints,0
 ldpc_dec_dual,exceptions,2
-ldpc_dec_dual,hold_slack_ns,0.002613
+ldpc_dec_dual,hold_slack_ns,0.00489
 ldpc_dec_dual,period_ns,1.111
-ldpc_dec_dual,power_mw,54.5813
-ldpc_dec_dual,setup_slack_ns,0.063798
-ldpc_dec_dual,synth_cells,99514
-ldpc_dec_dual,timed_endpoints,88362
-ldpc_dec_dual,wire_length_um,983216
+ldpc_dec_dual,power_mw,54.9166
+ldpc_dec_dual,setup_slack_ns,0.076654
+ldpc_dec_dual,synth_cells,100264
+ldpc_dec_dual,timed_endpoints,88452
+ldpc_dec_dual,wire_length_um,998896
 ldpc_dec_eco1,bench_check_interval_cycles,8
 ldpc_dec_eco1,bench_cycles,53086
 ldpc_dec_eco1,bench_iteration_cycles,1054

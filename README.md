@@ -7,106 +7,113 @@ runs at 900 MHz on ASAP7 cut to seven metal layers and holds 14 register-file ma
 described in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and the hand-off in [doc/integration.rst](doc/integration.rst).
 
-One decoder is built in two sizes from the same locked RTL and the same scripts, each a block of its
+One decoder is built in two sizes from the same RTL and the same scripts, each a block of its
 own with its own outline, floorplan, grid, clock tree, sign-off and hand-off views:
 
 - `ldpc_dec`, one check-node unit: 1,054 cycles an iteration, 1,043 Mbit/s on the workload,
-  190.080 x 138.240 um. Its layout and views are those of release 1.2.
+  190.080 x 138.240 um.
 - `ldpc_dec_dual`, two check-node units (`rtl/ldpc_dec_dual.sv`, the same ports, `N_CNU = 2`):
-  550 cycles an iteration, 1,988 Mbit/s, 233.280 x 164.160 um. New in release 2.0.
+  550 cycles an iteration, 1,988 Mbit/s, 233.280 x 164.160 um.
 
 ![Routed layout of ldpc_dec](doc/images/ldpc_dec_routed.png)
 
-The picture is the routed `ldpc_dec` of release 1.2 (and 2.0), drawn with M4 to M6 only: memory rows
-north and south, soft-input pins on the west edge, decision pins on the east edge, control and test
-pins at the south centre, and the M5 and M6 straps of the grid under the signal wires. The
-derivative, drawn the same way, is [doc/images/ldpc_dec_dual_routed.png](doc/images/ldpc_dec_dual_routed.png),
-and its placement with each unit in its own colour
+The picture is the routed `ldpc_dec` of release 2.1, drawn with M4 to M6 only: memory rows north and
+south, soft-input pins on the west edge, decision pins on the east edge, control and test pins at the
+south centre, and the M5 and M6 straps of the grid under the signal wires. The derivative, drawn the
+same way, is [doc/images/ldpc_dec_dual_routed.png](doc/images/ldpc_dec_dual_routed.png), and its
+placement with each unit in its own colour (release 2.0)
 [doc/images/ldpc_dec_dual_units.png](doc/images/ldpc_dec_dual_units.png).
 
-**Release 2.0, signed off.** Release 2.0 adds `ldpc_dec_dual` beside `ldpc_dec` 1.2. Both are built
-from commit 70dc59e on one clean checkout: `make signoff SIGNOFF_ARGS=--record` ends
+**Release 2.1, signed off, with one project check missed.** Release 2.1 repairs the register block
+(an AXI4-Lite write whose address and data came in different cycles was lost and never answered),
+gives each block 1.5% of 0.7 V (10.5 mV) of the static drop and the top the rest, and lays out both
+blocks again. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 57772f2 ends
 
     SIGNOFF PASS ldpc_dec_dual: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every project check of the derivative passing, and `SIGNOFF FAIL ldpc_dec: 27 passed; failed:
+goals` on the release 1.2 goal that held the drop to 6.645 mV, which the new share replaces. Commit
+1561d77 takes that goal out, and the same checkout moved to 1561d77 then ends
+
     SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with every project check passing on both layouts, and `signoff run --release` on the same build then
-passes for both (`SIGNOFF PASS ldpc_dec_dual: 29 passed` and `SIGNOFF PASS ldpc_dec: 29 passed`, each with its `record` check matching the recorded figures). `ldpc_dec` repeats every checksum of the release 1.2 views (abstract 648a5194...,
-GDS ea11fd59...). The release record, with the checksums of both designs' views and the DRC draws, is
-[runs/2026-12-23-release-2.0.rst](runs/2026-12-23-release-2.0.rst).
+with the layout unchanged. One project check of `ldpc_dec` fails: `make memory-leads`, where
+`u_sym_bank_4` leads its registers by 24.5 ps at FF against 30 to 50 ps (`signoff/pending`); sign-off's
+hold check passes. `signoff run --release` was not run for 2.1. The record, with the views'
+checksums, is [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst).
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
+| 2.1 | 57772f2, sign-off of `ldpc_dec` at 1561d77 | register block's write channels; IR share; both blocks laid out again, same abstracts | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 1561d77 |
 | 2.0 | 70dc59e | `ldpc_dec_dual` added; `ldpc_dec` as in 1.2 | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 70dc59e builds and signs off both |
 | 1.2 | 1e66450 | respin of 1.1, same abstract, less power and area | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 1e66450 |
 | 1.1 | ec9ebfb | ECO 1 on the routed database of 1.0: failed-frame interrupt and counter, 25 ps clock-pin offset | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of ec9ebfb in a folder of its own, with no shared lock beside it; the run builds 1.0 and then ECO 1 |
 | 1.0 | 9ec915b | first release | the same run as 1.1 rebuilds it byte for byte |
 
 A rebuild is held to the views' checksums in the release records
-([runs/2026-12-23-release-2.0.rst](runs/2026-12-23-release-2.0.rst),
+([runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst),
+[runs/2026-12-23-release-2.0.rst](runs/2026-12-23-release-2.0.rst),
 [runs/2026-12-23-release-1.2.rst](runs/2026-12-23-release-1.2.rst),
 [runs/2026-12-22-release-1.1.rst](runs/2026-12-22-release-1.1.rst),
 [runs/2026-12-21-release-1.0.rst](runs/2026-12-21-release-1.0.rst)), to the recorded verdicts and to
-the rows of `runs/signoff.csv` at its commit. The lock beside the main line holds the 1.1 sources and
-the derivative's limits; against it the files of ec9ebfb fail the lock check, so 1.0 and 1.1 are
-rebuilt away from it.
-
-One target of release 1.2 stays open for `ldpc_dec`: its static drop on VDD is 6.17 mV (0.8816%),
-0.01 mV over release 1.1's 6.16 mV (`signoff/pending`, three placements of the memory tap at the worst
-point tried, [runs/2026-12-23-release-1.2.rst](runs/2026-12-23-release-1.2.rst)).
+the rows of `runs/signoff.csv` at its commit. Releases before 2.1 are rebuilt away from the current
+lock, whose limits and sources have changed since.
 
 Some figures are estimates or samples. The memories are the kit's abstract register file with a
 typical-only timing view and the specification's 2 mW each, so the paths through them, the power and
 the IR drop are estimates, and the GDS holds the memories as empty cells. Sign-off's DRC deck runs on
-sampled windows of about 9.5 x 9.9 um: on `ldpc_dec_dual` the default draw and `--seed 1` held 148 of its 408 windows, all clean, and 260 were not checked; on `ldpc_dec` the release run's draw held 56 of 280 on the GDS of 1.2, where 15 draws had held 276. The kit has no LVS deck, so sign-off traces the
-metal to the cells' pins, and it has no antenna rules.
+sampled windows of about 9.5 x 9.9 um: the release 2.1 draw held 56 of the 280 windows of `ldpc_dec`
+and 82 of the 408 of `ldpc_dec_dual`, all clean; the rest of the 2.1 GDS was not checked. The kit has
+no LVS deck, so sign-off traces the metal to the cells' pins, and it has no antenna rules.
 
-**The RTL is frozen** as of commit b0f4209, and the released sources are those of release 1.1, locked;
+The RTL was frozen at commit b0f4209 and has changed since only for a failing test or a review: ECO 1
+(release 1.1), the derivative's top (2.0) and the register block's write channels (2.1).
 `rtl/ldpc_dec_dual.sv` is the derivative's top alone. Each outline is set in its design's settings
 (`flow/designs/`) and held exactly by the floorplan check: `ldpc_dec` a die of 190.080 x 138.240 um
-(26,276.7 um2, 48.2% at the start), `ldpc_dec_dual` 233.280 x 164.160 um (38,295 um2, 50.5%).
+(26,276.7 um2, 48.3% at the start), `ldpc_dec_dual` 233.280 x 164.160 um (38,295 um2, 50.7%).
 
 ## Targets and results
 
-Figures come from the release 2.0 run of `make signoff` on a clean checkout of commit 70dc59e
-(`runs/signoff.csv`, [runs/2026-12-23-release-2.0.rst](runs/2026-12-23-release-2.0.rst)) unless noted.
-The targets are the specification's, the locked limits of each design, and for `ldpc_dec` those of
-the 1.2 respin.
+Figures come from the release 2.1 runs of `make signoff` (commits 57772f2 and 1561d77,
+`runs/signoff.csv`, [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst)) unless noted.
+The targets are the specification's, the locked limits of each design, and for `ldpc_dec` those that
+release 1.2 set for power, area and clock insertion.
 
-| target | limit, `ldpc_dec` | `ldpc_dec` 2.0 (as 1.2) | limit, `ldpc_dec_dual` | `ldpc_dec_dual` 2.0 | from |
+| target | limit, `ldpc_dec` | `ldpc_dec` 2.1 | limit, `ldpc_dec_dual` | `ldpc_dec_dual` 2.1 | from |
 |---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +42.1 ps | same | +63.8 ps | sign-off |
-| hold at FF, both modes | >= 0 | +7.9 ps | >= 0 | +2.6 ps | sign-off |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +57.2 ps | same | +76.7 ps | sign-off |
+| hold at FF, both modes | >= 0 | +3.1 ps | >= 0 | +4.9 ps | sign-off |
 | axi_clk, shift mode | 2.222 ns, 100 MHz | met | same | met | sign-off |
-| power, workload at TT | at most 44.5 mW (respin) | 44.34 mW, 28.0 in the memories | reported | 54.58 mW, 28.1 in the memories | sign-off |
-| cell area | at most 9,690 um2 (respin) | 9,584 um2 | reported | 17,126 um2 | sign-off |
-| hold-repair cells | at most 2,120 | 1,632 | at most 2,800 | 2,323 (1,581 on scan inputs) | `make hold-cells` |
-| memory clock lead over the bank registers | 30 to 50 ps at FF | 32.2 to 42.5 ps | same | 31.4 to 44.5 ps | `make memory-leads` |
-| clock insertion at the port registers, core_clk / axi_clk | within 25 ps of 1.1 (respin) | SS 253.7 / 270.5 ps, FF 146.9 / 156.3 ps | reported | SS 286.4 / 294.6 ps, FF 166.1 / 170.2 ps | sign-off |
-| axi_clk pin against core_clk pin at the top | at least 25 ps each way at SS and FF | lag 37, lead 71 ps at FF | same | lag 42, lead 63 ps at FF; 115 and 156 ps at SS | `make clock-crossing` (and sign-off for `ldpc_dec`) |
-| static IR drop per rail | 3%; no higher than 1.1's (respin) | VDD 6.17 mV, 0.01 mV over 1.1, open; VSS 6.04 mV | 3%; goal 10.5 mV | VDD 7.61 mV, VSS 7.81 mV | sign-off |
-| abstract | identical to 1.1's | byte-identical (648a5194...) | new | `make pin-map-check` passes | views manifest |
+| power, workload at TT | at most 44.5 mW (1.2) | 44.34 mW, 28.0 in the memories | reported | 54.92 mW, 28.1 in the memories | sign-off |
+| cell area | at most 9,690 um2 (1.2) | 9,625 um2 | reported | 17,106 um2 | sign-off |
+| hold-repair cells | at most 2,120 | 1,811 (332 on scan inputs) | at most 2,800 | 2,513 (1,182 on scan inputs) | `make hold-cells` |
+| memory clock lead over the bank registers | 30 to 50 ps at FF | 24.5 to 47.5 ps, missed at `u_sym_bank_4` | same | 32.1 to 48.0 ps | `make memory-leads` |
+| clock insertion at the port registers, core_clk / axi_clk | within 25 ps of 1.1 (1.2) | SS 269.7 / 271.8 ps, FF 155.4 / 157.1 ps | reported | SS 293.1 / 318.8 ps, FF 174.0 / 186.0 ps | sign-off |
+| axi_clk pin against core_clk pin at the top | at least 25 ps each way at SS and FF | lag 45, lead 70 ps at FF; 120 and 168 ps at SS | same | lag 37, lead 77 ps at FF; 114 and 192 ps at SS | `make clock-crossing` |
+| input hold, no driver, 0 ps minimum delay | >= 0 at every input | +15.04 ps (scan_in[0]) | same | +22.22 ps (axi_rst_n) | `make input-hold` |
+| static IR drop per rail | 1.5% of 0.7 V, 10.5 mV (block share of 3%) | VDD 6.38 mV, VSS 6.89 mV | same | VDD 7.26 mV, VSS 7.45 mV | sign-off |
+| abstract | unchanged for the top | byte-identical to 1.2 (648a5194...) | unchanged | byte-identical to 2.0 (3f07c380...) | views manifest |
 | routing and layout checks | clean | 0 router violations; DRC deck clean on its windows; LVS by tracing, 0 opens, 0 shorts | same | same | sign-off routing, drc, lvs |
-| DRC coverage | every window | 56 of 280 in the release draw; 276 of 280 over the 15 draws of 1.2 on the same GDS | every window | 148 of 408 in 2 draws, all clean; 260 not checked | `signoff run --only drc --seed N` |
+| DRC coverage | every window | 56 of 280 | every window | 82 of 408 | sign-off drc |
 | slew, capacitance | Liberty and SDC limits | no pin over | same | no pin over | sign-off |
-| clock-pin slew at TT | at most 60 ps | 31.2 ps | same | 33.5 ps | sign-off |
+| clock-pin slew at TT | at most 60 ps | 30.7 ps | same | 28.3 ps | sign-off |
 | iteration | at most 1,072 cycles | 1,054 | at most 560 | 550 | testbench +test=workload |
 | round trip, check interval | at most 24, 8 cycles | 22, 8 | same | 22, 8 | same |
 | throughput, workload of 16 frames in 50 iterations | | 1,043.1 Mbit/s | | 1,988.3 Mbit/s | same |
-| synthesized cells | at most 100,000 | 55,141 | at most 207,000 | 99,514 | sign-off |
-| placed cells | | 61,497 | | 111,154 | sign-off |
-| clock gates | | 310 | | 473 (0.89 mW) | `make breakdown` |
-| SLVT share | at most 32% of instances | 3.50% | same | 3.70% | `make slvt-share` |
-| die, outline | fixed; 50% +/- 2.5% at the start | 190.080 x 138.240 um, 26,276.7 um2, 48.2% | at most 40,000 um2 | 233.280 x 164.160 um, 38,295 um2, 50.5% | `make floorplan-check` |
-| scan | 8 chains, shift at 100 MHz | 1,728 to 1,729 flops and 185, 17.29 us a load | same | 2,981 to 2,982 flops and 185, 29.82 us a load | `make scan-shift` |
+| synthesized cells | at most 100,000 | 55,179 | at most 207,000 | 100,264 | sign-off |
+| placed cells | | 61,975 | | 112,642 | sign-off |
+| clock gates | | 313 | | 476 | `make floorplan-check` |
+| SLVT share | at most 32% of instances | 3.18% | same | 5.46% | `make slvt-share` |
+| die, outline | fixed; 50% +/- 2.5% at the start | 190.080 x 138.240 um, 26,276.7 um2, 48.3% | at most 40,000 um2 | 233.280 x 164.160 um, 38,295 um2, 50.7% | `make floorplan-check` |
+| scan | 8 chains, shift at 100 MHz | 1,728 to 1,729 flops and 206, 17.29 us a load | same | 2,981 to 2,982 flops and 206, 29.82 us a load | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown | same | none unknown | `make xcheck` |
 | GDS hand-over | no shape on M8, M9, V7, V8 or the reserved M7 tracks | none | same | none | `make gds-check` |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, top script | checked; checksums in the release record | same | same | `make views` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 27 of 30, 19 of 20 | same | 100%; 29 of 30, 16 of 20 | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 26 of 30, 19 of 20 | same | 100%; 29 of 30, 17 of 20 | sign-off |
 
 The plan's 50,000 placed instances assumed 20,000 cells for each check-node unit. The synthesized unit
-costs about 46,000, so `ldpc_dec` has about 66,000 placed cells with one unit and `ldpc_dec_dual`
-about 111,000 with two (doc/specification.rst, Cells and threshold voltages). Neither is padded
+costs about 46,000, so `ldpc_dec` has about 62,000 placed cells with one unit and `ldpc_dec_dual`
+about 113,000 with two (doc/specification.rst, Cells and threshold voltages). Neither is padded
 nor cut.
 
 ## Closed and open
@@ -114,16 +121,17 @@ nor cut.
 Closed in this state:
 
 - Reference model with 64 tests, and generated test vectors (`model/`, `tests/cases/`).
-- Full RTL at the specification's size, one module per file (`rtl/`), frozen.
+- Full RTL at the specification's size, one module per file (`rtl/`).
 - Self-checking testbench with twelve runs, all passing in Verilator and in the four-state simulator for
   both designs (its two defines select the top and the expected iteration cycles), a bit-exact unit
   test of the check-node unit (`tests/cnu/`), a unit test of its input registers (`tests/feed/`), a
   checker bound into the unit that holds the 8 syndromes of every check in the twelve runs to distinct
-  gf values and cost order (`tests/order/`, 31,373 checks), unit tests of the memory wrapper's strobes
+  gf values and cost order (`tests/order/`, 53,517 checks), unit tests of the memory wrapper's strobes
   (`tests/bank/`) and of the check-node unit's output hold (`tests/hold/`), and a test of the top's
   round trip and drop count on both designs (`tests/top/`).
 - Constraints by mode (`constraints/`), synthesis, the seven-layer platform, floorplan, pins, power grid,
-  scan insertion, placement, clock tree, routing, GDS and an ECO stage (`flow/`, `tools/`), one set of
+  scan insertion, placement, clock tree, routing with an ECO on the extracted detailed routes (memory
+  taps and hold, for `ldpc_dec`), GDS and an ECO stage (`flow/`, `tools/`), one set of
   scripts for both designs, with each design's name, outline, memory rows, density, tree and tap
   settings and check bounds in its settings file (`flow/designs/`).
 - Hand-off views from `make views`: GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and
@@ -135,7 +143,7 @@ Closed in this state:
 - Integration notes for the chip team (`doc/integration.rst`): clock insertion at SS, TT and FF and the
   offset allowed between the two clock pins, port timing and its conditions, the pin map generated
   from the delivered abstract (`doc/pin_map.rst`, `doc/pin_map_dual.rst`), placement rules and the M7
-  reserve, supply feed points and the IR share left for the top, scan, and what the views rest on,
+  reserve, supply feed points and the IR shares of the block and the top, scan, and what the views rest on,
   with a section for the derivative.
 - ECO 1 (release 1.1), a scripted round on the routed release 1.0 database, which is built and
   checked from ec9ebfb. Its round script (`flow/eco_patch.tcl`) and the netlist patch tool
@@ -148,28 +156,34 @@ Closed in this state:
   routes and kept off the rails of strong tree buffers, all in the main flow.
 - The project's own checks: floorplan and scan targets (the outline held exactly), scan shift through
   every chain, the four-state reset check, the SLVT share, the GDS hand-over check, the pin map against
-  the abstract, the allowed clock-pin offset, the hold-cell count and the memory leads (`scripts/`,
-  `tests/scan/`, `tests/xprop/`), each seen to fail on a bad input.
+  the abstract, the allowed clock-pin offset, the hold-cell count, the memory leads and input hold
+  without a driver (`scripts/`, `flow/input_hold.tcl`, `tests/scan/`, `tests/xprop/`), each seen to
+  fail on a bad input.
 
 Open and known weaknesses (see `runs/`):
 
-- The static drop on VDD, 6.17 mV, is 0.01 mV over release 1.1's 6.16 mV, the respin's target for
-  each rail (`signoff/pending`). The worst point is one memory's clock tap at the die's west centre;
-  three placements of it were tried ([runs/2026-12-23-release-1.2.rst](runs/2026-12-23-release-1.2.rst)).
-- DRC is sampled by window. On `ldpc_dec_dual` two draws held 148 of 408 windows; 260 were not checked. On release 1.2, 15 draws held 276 of the 280 windows of
-  `ldpc_dec`; windows 1,11, 9,6, 16,10 and 19,7 were not checked by the deck. The seeds of the 1.1 and
-  1.2 draws were chosen with a prediction of sign-off's draw made outside the project from the
-  sign-off command's source; that is no longer done, and the 1.2 record carries the correction.
-- Three mutants (13, 17, 26) of `ldpc_dec` and one control mutant survive the sign-off testbench (27
-  of 30 and 19 of 20 caught), and on `ldpc_dec_dual` one mutant (18) and four control mutants (94, 99, 105, 108) survive (29 of 30 and 16 of 20). The testbench can't observe them at
-  the ports. Unit tests catch all nine on mutated copies of the RTL (`make mutant-tests`), but
+- `make memory-leads` fails on `ldpc_dec`: `u_sym_bank_4` leads its bank registers by 24.5 ps at FF,
+  against 30 to 50 ps (`signoff/pending`). The check banks lose 13 to 18 ps of lead from the global
+  routes to the extracted detailed routes; the route stage's ECO brought three memories back into the
+  window, and moved `u_sym_bank_4` out, whose tap is already the strongest buffer. Nine layouts are
+  in [runs/2026-12-24-release-2.1.rst](runs/2026-12-24-release-2.1.rst). Sign-off's hold passes.
+- Hold at FF is thin on both blocks (+3.1 ps on `ldpc_dec`, +4.9 ps on the derivative), and no flat
+  timing with a top has been run.
+- DRC is sampled by window. The release 2.1 draw held 56 of the 280 windows of `ldpc_dec` and 82 of the
+  408 of the derivative; no further draws were run on the 2.1 GDS.
+- On `ldpc_dec` four mutants (1, 13, 17, 26) and one control mutant (98) survive the sign-off
+  testbench (26 of 30 and 19 of 20 caught), and on `ldpc_dec_dual` one mutant (18) and three control
+  mutants (95, 100, 108) survive (29 of 30 and 17 of 20). Mutant 1, a new one, is the held write
+  strobe's low bit stuck at 1 in the register block, which the release testbench's split writes did
+  not reach. Unit tests catch the others on mutated copies of the RTL (`make mutant-tests`), but
   sign-off's score counts only its own testbench runs.
 - The memories are the kit's abstract register file with a typical-only timing view and the
   specification's 2 mW each, so the paths through them, the power and the IR drop are estimates.
-- In `ldpc_dec` the clock gates take 0.71 mW, more than the 0.3 mW estimated: the tree stage sized
-  many of them up (ICGx8DC, some SLVT). The derivative sizes each gate by its load and keeps it from
-  the repairs (473 gates, all LVT, take 0.89 mW, 1.9 uW a gate against 2.3 uW in `ldpc_dec`); `ldpc_dec` keeps 1.2's gates, because its views must not change.
-- 7,084 inverters at flop outputs (323 um2, 0.46 mW) remain, because the library's flops have QN only
+- In `ldpc_dec` the clock gates are sized by the tree stage and the repairs (in 1.2 they took 0.71 mW,
+  more than the 0.3 mW estimated). The derivative sizes each gate by its load and keeps it from the
+  repairs (in 2.0, 473 gates at 1.9 uW a gate against 2.3 uW in `ldpc_dec`). `ldpc_dec` was not
+  moved to that sizing in 2.1.
+- 7,071 inverters at flop outputs (320 um2) remain in `ldpc_dec` 2.1, because the library's flops have QN only
   and synthesis keeps every register's polarity for sign-off's pairing by name.
 - Two more draws of sign-off's mutants on the 1.1 RTL (seeds 2 and 3, run during ECO 1) left a
   compare constant of the read decode (seed 2, not observable in any register value that the
@@ -178,9 +192,6 @@ Open and known weaknesses (see `runs/`):
 - The counters' upper bits (FRAMES_DECODED and FRAMES_FAILED from bit 8, FRAMES_DROPPED from bit 14)
   and their wrap are not reached in the testbench's runs.
 - The views have not been used in a top; timing views exist at SS and FF only.
-- The derivative's route stage repairs design rules and setup once more after the scan restitch;
-  `ldpc_dec` leaves that step out so that its views stay those of 1.2, although its restitch loads
-  its chain flops the same way (its sign-off found no slew or setup miss).
 - The two units of the derivative are placed freely and interleave bank by bank across the band
   ([doc/images/ldpc_dec_dual_units.png](doc/images/ldpc_dec_dual_units.png)); no region was needed,
   and none was tried.
@@ -192,7 +203,7 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `make test` and the mutant tests, and for each design sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the feed-point check, side by side (31.4 minutes on a clean clone of ebebb32 on a loaded machine; the 20-minute aim is not shown) |
+| `make ci` | the test command: `make test` and the mutant tests, and for each design sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the feed-point check, side by side (17.0 minutes on a clean clone of 1561d77, run beside a sign-off of `ldpc_dec`) |
 | `make test` | model tests, generated files, the check-node unit, input-register, memory-wrapper, output-hold and top tests, the DRC window script's test and the syndrome order check, the unit tests also in the four-state simulator |
 | `make mutant-tests` | each surviving sign-off mutant of both designs and two bad selections on a copy of the RTL, which the test named for it must fail (11, three at a time) |
 | `make DESIGN=ldpc_dec_dual ...` | any target below for the derivative, with its build folder `build/dual/`; without DESIGN a target works on `ldpc_dec` |
@@ -204,6 +215,7 @@ The sign-off command `signoff` is a tool that the project needs: it judges the b
 | `make scan-shift`, `make xcheck`, `make slvt-share`, `make gds-check` | the project's own checks |
 | `make pin-map-check`, `make clock-crossing` | the pin map in the design's pin map file against the delivered abstract, and the slacks between the two clocks in the views, at least 25 ps each way (both in `make signoff`) |
 | `make hold-cells`, `make memory-leads` | the hold-repair cells of the final netlist, at most 2,120 for `ldpc_dec` and 2,800 for the derivative, and every memory's clock lead at FF, 30 to 50 ps (both in `make signoff`) |
+| `make input-hold` | every input's hold at FF on the final layout with no driver and 0 ps of minimum delay (`flow/input_hold.tcl`, in `make signoff`); `INPUT_HOLD_EXTRA_SDC` adds constraints, such as the early inputs of `tests/cases/input_hold_early.sdc` on which it fails |
 | `make breakdown` | cells, area and sign-off power of the final layout by group (`scripts/cell_breakdown.py`) |
 | `make pin-map` | rewrites doc/pin_map.rst from the views' abstract |
 | `make picture`, `make unit-picture` | the picture of the routed block, and the placement with each unit in its own colour |
