@@ -2076,6 +2076,7 @@ module ldpc_dec_tb;
     read_register(REG_IRQ_ENABLE, enable);
     split_write(1'b1, 1, REG_CTRL, 32'h0000_0105, 4'hF, RESP_OKAY, 1'b0, 32'h0000_0105);
     split_write(1'b0, 1, REG_CTRL, 32'hFFFF_FE07, 4'h1, RESP_OKAY, 1'b1, 32'h0000_0107);
+    split_write(1'b0, 2, REG_CTRL, 32'h0000_001F, 4'h2, RESP_OKAY, 1'b0, 32'h0000_0007);
     split_write(1'b1, 3, REG_IRQ_ENABLE, 32'h0000_0002, 4'hF, RESP_OKAY, 1'b1, 32'h0000_0002);
     split_write(1'b0, 3, 12'h02C, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 1'b0, 32'h0);
     write_register(REG_CTRL, control);
