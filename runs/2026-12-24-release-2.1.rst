@@ -137,6 +137,12 @@ register block. A data beat held with strobe bit 0 low was not among the split w
 testbench, so a held strobe that reads 1 went unseen. The others are those of release 2.0 under the
 numbers of this draw, and ``make mutant-tests`` catches them on mutated copies of the RTL.
 
+After the release run, commit 9f93ea1 adds a split write with the data beat first and strobe 0x2 to
+the ``regs`` test, which fails on a copy of the RTL with mutant 1 (CTRL reads 0x01F, expected
+0x007). ``signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants`` on that testbench
+passed every bench run and caught mutant 1: 27 of 30 and 19 of 20, survivors 13, 17, 26 and control
+98. The release's recorded figures are those of the release run.
+
 Project checks:
 
 ============================  ==================================  ==================================

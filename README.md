@@ -175,8 +175,10 @@ Open and known weaknesses (see `runs/`):
   testbench (26 of 30 and 19 of 20 caught), and on `ldpc_dec_dual` one mutant (18) and three control
   mutants (95, 100, 108) survive (29 of 30 and 17 of 20). Mutant 1, a new one, is the held write
   strobe's low bit stuck at 1 in the register block, which the release testbench's split writes did
-  not reach. Unit tests catch the others on mutated copies of the RTL (`make mutant-tests`), but
-  sign-off's score counts only its own testbench runs.
+  not reach. The testbench of commit 9f93ea1, after the release, adds that case, and sign-off's
+  bench and mutants groups on it catch mutant 1 (27 of 30 and 19 of 20 on `ldpc_dec`); the release
+  figures stay those of the release run. Unit tests catch the others on mutated copies of the RTL
+  (`make mutant-tests`), but sign-off's score counts only its own testbench runs.
 - The memories are the kit's abstract register file with a typical-only timing view and the
   specification's 2 mW each, so the paths through them, the power and the IR drop are estimates.
 - In `ldpc_dec` the clock gates are sized by the tree stage and the repairs (in 1.2 they took 0.71 mW,
