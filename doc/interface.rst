@@ -231,10 +231,13 @@ Every decoded frame gives one packet of 61 beats: 60 decision beats, then a stat
 Packets come in the order in which the frames arrived.
 
 With the decoder idle, a frame's first decision beat is offered 15 cycles after its tlast is taken
-plus its iterations (1,069 cycles for one iteration with one unit, 565 with two). A frame that waits
-for the decoder starts its first check 2 cycles after the previous frame's last iteration ends, and
-its first decision beat comes 8 cycles after its own last iteration ends, once the previous packet is
-out. A packet takes at most 84 cycles with tready high.
+plus its iterations (1,069 cycles for one iteration with one unit, 565 with two, one more when the
+next frame starts right behind it). A frame starts its first check 7 cycles after its tlast is taken,
+or 2 cycles after the previous frame's last iteration ends if that is later. A tlast taken in the
+last 5 cycles of that iteration can delay the first check by 1 more cycle (2 with two units). A
+frame's first decision beat comes 8 cycles after its own last iteration ends, or 9 when the next
+frame starts its first check 2 cycles after that end, once the previous packet is out. A packet
+takes at most 85 cycles with tready high.
 
 The decisions are the 640 information symbols, n' = 10r + j for rows r = 0 to 63 and columns j = 0
 to 9. Symbol n' takes bits [6n'+5:6n'] of a 3,840-bit vector, and decision beat b is bits
@@ -366,7 +369,7 @@ CTRL is sampled by the core at the edge at which a frame's decoding starts, and 
 values it sampled. The counters change with the done, dropped and failed events.
 
 * done: a frame has finished its last iteration. It reaches the register block 1 or 2 core cycles
-  after that iteration ends, 6 or 7 cycles before the frame's first decision beat is offered, and
+  after that iteration ends, 6 to 8 cycles before the frame's first decision beat is offered, and
   does not wait for the packet.
 * dropped: ``IRQ_STATUS.dropped`` and ``FRAMES_DROPPED`` change at the first axi edge after the edge
   that takes the dropped frame's tlast.

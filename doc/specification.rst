@@ -37,7 +37,7 @@ The workload run of the testbench decodes 16 frames in 50 iterations, with early
 iterations each, and measures 1,043 Mbit/s over the run.
 
 While a frame decodes, a frame loads in at most 220 cycles (256 with two units) and a packet of
-decisions takes at most 84 cycles. Both run in the other frame slot, and together they take less
+decisions takes at most 85 cycles. Both run in the other frame slot, and together they take less
 than one iteration.
 Loading and output therefore never hold the decoder back, and one iteration per frame is the
 highest frame rate.
@@ -454,7 +454,7 @@ The write-back phase follows from the 22-cycle round trip. While a frame decodes
 port gives up one cycle for each write-back (one in every 8 cycles with one unit, two with two
 units) and takes a beat in every other cycle, so a frame loads in at most 220 cycles (256 with two
 units). While no frame decodes it takes a beat every cycle. ``dec_out`` reads the decided slot in
-its seven read phases, and a packet takes at most 84 cycles with tready high.
+its seven read phases, and a packet takes at most 85 cycles with tready high.
 Check bank 0 holds the even checks and bank 1 the odd ones, so the unit alternates between the two
 banks. It reads and writes the two halves of a check's message once per check, the lower half one
 cycle ahead of the upper one.
