@@ -132,3 +132,26 @@ proc memory_tap {memory} {
   }
   error "memory_tap: nothing drives the clock of $memory"
 }
+
+# A tap on the rows beside a strong tree buffer shares its supply rails; it is moved
+# MEMORY_CLOCK_RAIL_OFFSET rows further from that buffer (route_repair.tcl gives the reason).
+proc keep_tap_off_rails {tap} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set apart [expr {$::env(MEMORY_CLOCK_RAIL_OFFSET) * $row_height}]
+  lassign [$tap getLocation] tap_x tap_y
+  foreach other [$block getInsts] {
+    set output [$other getFirstOutput]
+    if {$other eq $tap || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || ![regexp {^BUFx(8|1[0-9]|2[0-9])} [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    if {abs($y - $tap_y) <= $row_height && abs($x - $tap_x) < [ord::microns_to_dbu 3.0]} {
+      set step [expr {$tap_y >= $y ? $apart : -$apart}]
+      $tap setLocation $tap_x [expr {$tap_y + $step}]
+      puts "memory clock: [$tap getName] moved [expr {$step / $row_height}] rows from [$other getName]"
+      return
+    }
+  }
+}

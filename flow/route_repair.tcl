@@ -74,33 +74,9 @@ foreach memory [memories] {
 # MEMORY_CLOCK_RAIL_OFFSET rows further from the tree buffer, which changes its lead by well
 # under a ps. Eight rows left the tap itself the worst point at 6.18 mV; sixteen take it off
 # the tree buffer's rails and into rows where the grid drops less.
-set block [ord::get_db_block]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set apart [expr {$::env(MEMORY_CLOCK_RAIL_OFFSET) * $row_height}]
-set strong_clock_cells {}
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
-      && [regexp {^BUFx(8|1[0-9]|2[0-9])} [[$inst getMaster] getName]]} {
-    lappend strong_clock_cells $inst
-  }
-}
 route_changes {
   foreach memory [memories] {
-    set tap [memory_tap $memory]
-    lassign [$tap getLocation] tap_x tap_y
-    foreach other $strong_clock_cells {
-      if {$other eq $tap} {
-        continue
-      }
-      lassign [$other getLocation] x y
-      if {abs($y - $tap_y) <= $row_height && abs($x - $tap_x) < [ord::microns_to_dbu 3.0]} {
-        set step [expr {$tap_y >= $y ? $apart : -$apart}]
-        $tap setLocation $tap_x [expr {$tap_y + $step}]
-        puts "grt memory clock: [$tap getName] moved [expr {$step / $row_height}] rows from [$other getName]"
-        break
-      }
-    }
+    keep_tap_off_rails [memory_tap $memory]
   }
 }
 
