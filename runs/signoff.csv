@@ -4,18 +4,18 @@ ldpc_dec,bench_cycles,53086
 ldpc_dec,bench_iteration_cycles,1054
 ldpc_dec,bench_round_trip_cycles,22
 ldpc_dec,bench_throughput_mbps,1043.1
-ldpc_dec,cell_area_um2,9624.81
+ldpc_dec,cell_area_um2,9625.03
 ldpc_dec,core_area_um2,24877
 ldpc_dec,die_area_um2,26276.7
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.00309
+ldpc_dec,hold_slack_ns,0.002704
 ldpc_dec,period_ns,1.111
 ldpc_dec,power_mw,44.3428
-ldpc_dec,setup_slack_ns,0.057244
+ldpc_dec,setup_slack_ns,0.057331
 ldpc_dec,synth_cells,55179
 ldpc_dec,timed_endpoints,53006
-ldpc_dec,wire_length_um,556135
+ldpc_dec,wire_length_um,556097
 ldpc_dec_dual,bench_check_interval_cycles,8
 ldpc_dec_dual,bench_cycles,27886
 ldpc_dec_dual,bench_iteration_cycles,550
