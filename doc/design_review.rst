@@ -16,7 +16,8 @@ respin of the 1.1 function with power and area recovered, and rows 39 to 44 are 
 respin. Rows 45 to 48 come from a review of release 1.2, rows 49 to 53 from a review of the plan of
 the two-unit derivative ``ldpc_dec_dual`` (release 2.0), and rows 54 to 58 are the hazards of the
 derivative. Rows 59 to 63 are the hazards of release 2.1, which repairs the register block's write
-channels and lays out both blocks again.
+channels and lays out both blocks again, and row 64 is the hazard of release 2.2, which lays out
+``ldpc_dec`` again with its memory taps hung again on the detailed routes.
 
 The model tests are in ``model/tests/``, and ``+test=NAME`` is a run of ``tb/ldpc_dec_tb.sv``. The
 last column gives the state of the checks named in the row. "Passes" means that every named test or
@@ -592,16 +593,16 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
        before the fill (``flow/route_eco.tcl``). A wider margin on the global routes took the hold
        cells over the limit.
      - Sign-off's hold check at FF on the release layout
-     - Passes: +3.1 ps on ``ldpc_dec`` (57772f2); one delay cell or none added by the ECO.
+     - Passes: +2.7 ps on ``ldpc_dec`` (06f2778); two delay cells added by the ECO.
    * - 62
      - The check banks' clock leads fall by 13 to 18 ps from the global routes to the extracted
        detailed routes, out of the 30 to 50 ps window that keeps the memory hold repair small.
      - low
      - The same ECO resizes the tap of every memory outside the window on the extracted routes,
-       scored on all fourteen leads, for up to three rounds.
+       scored on all fourteen leads, for up to three rounds, and hangs a tap that no buffer brings
+       in again on another tree net or at another place.
      - ``make memory-leads`` on the release layout of ``ldpc_dec``
-     - Missed: ``u_sym_bank_4`` at 24.5 ps on ``ldpc_dec`` (57772f2), listed in
-       ``signoff/pending``; the derivative passes without the ECO.
+     - Passes: 34.9 to 49.8 ps on ``ldpc_dec`` (06f2778); the derivative passes without the ECO.
    * - 63
      - The top drives an input straight from a wire at 0 ps of minimum delay. Releases 1.2 and 2.0
        stitched the chains and repaired hold again, and no run measured input hold in that
@@ -610,7 +611,18 @@ run passes on the current RTL, "not run" that the check needs a flow stage that 
      - ``make input-hold`` times every input that way on the final layout, in ``make signoff``; seen
        to fail with every input 40 ps early.
      - ``make input-hold`` on both release layouts
-     - Passes: +15.04 ps on ``ldpc_dec``, +22.22 ps on ``ldpc_dec_dual`` (57772f2).
+     - Passes: +15.82 ps on ``ldpc_dec``, +22.22 ps on ``ldpc_dec_dual`` (06f2778).
+   * - 64
+     - A tap that the ECO hangs on another tree net reroutes the net that it leaves and the one that
+       it joins, and the memories hung on those nets move with them: the message banks by up to
+       30 ps on the first layout that used the step.
+     - medium
+     - Each place is scored on the leads that the tap buffers could then give, every lead is taken
+       again from the extracted routes after each change, and the buffers are chosen again after
+       the taps are hung.
+     - ``make memory-leads`` on the release layout of ``ldpc_dec``
+     - Passes: 34.9 to 49.8 ps (06f2778). ``u_msg_bank_1`` at 49.8 ps lies 0.2 ps inside the
+       bound.
 
 Tests and runs
 ==============

@@ -12,14 +12,15 @@ These notes cover what the top needs. The decoding rules and the floorplan are i
 ``specification.rst``, and the port behaviour, the stream formats and the registers in
 ``interface.rst``.
 
-The current release is 2.1. Its register block takes the AXI4-Lite write address and write data on
-their own handshakes (``interface.rst``, AXI4-Lite), and both blocks are laid out again with it. The
-ports, pins, outline, M7 reserve and abstract are those of 1.2 (and of 1.1 and 1.0), byte for byte,
-so a top floorplanned and routed for them takes 2.1 with the new timing models, netlist, SPEF and
-GDS. The top's IR share is now fixed (`Supply`_). Figures of 2.1 come from ``make signoff`` on a
-clean checkout of commit 57772f2, whose ``ldpc_dec`` sign-off was run again at 1561d77 with the
-release 1.2 goal on the drop taken out (``runs/2026-12-24-release-2.1.rst``). Figures that name 1.2,
-1.1 or 1.0 come from those releases' records in ``runs/``. "Sign-off" names the ``signoff`` tool's
+The current release is 2.2. It has the RTL of 2.1, whose register block takes the AXI4-Lite write
+address and write data on their own handshakes (``interface.rst``, AXI4-Lite), and lays out
+``ldpc_dec`` again so that every memory's clock lead lies in its window. ``ldpc_dec_dual`` is that
+of 2.1, view for view. The ports, pins, outline, M7 reserve and abstract are those of 1.2 (and of
+1.1 and 1.0), byte for byte, so a top floorplanned and routed for them takes 2.2 with the new timing
+models, netlist, SPEF and GDS of ``ldpc_dec``. The top's IR share is fixed (`Supply`_). Figures of
+2.2 come from ``make signoff`` on a clean checkout of commit 06f2778
+(``runs/2026-12-24-release-2.2.rst``). Figures that name 2.1, 1.2, 1.1 or 1.0 come from those
+releases' records in ``runs/``. "Sign-off" names the ``signoff`` tool's
 run, and "the views" the files that ``make views`` wrote in it.
 
 Instantiation
@@ -61,6 +62,9 @@ arrival at the registers that meet the ports, from the clock pin, at each corner
 ===============  ==========  ==========  ==========
 clock            SS          TT          FF
 ===============  ==========  ==========  ==========
+core_clk, 2.2    268.2 ps    196.0 ps    156.3 ps
+axi_clk, 2.2     271.8 ps    199.7 ps    157.1 ps
+offset, 2.2      +3.6 ps     +3.7 ps     +0.8 ps
 core_clk, 2.1    269.7 ps    196.0 ps    155.4 ps
 axi_clk, 2.1     271.8 ps    199.7 ps    157.1 ps
 offset, 2.1      +2.1 ps     +3.7 ps     +1.8 ps
@@ -75,14 +79,14 @@ axi_clk, 1.0     262.3 ps    193.8 ps    153.1 ps
 offset, 1.0      +11.2 ps    +10.3 ps    +6.3 ps
 ===============  ==========  ==========  ==========
 
-The offset is axi_clk's arrival less core_clk's. Releases 1.2 and 2.1 keep each clock within 25 ps
+The offset is axi_clk's arrival less core_clk's. Releases 1.2 to 2.2 keep each clock within 25 ps
 of its 1.1 insertion at SS and FF, so a top whose tree was balanced for 1.1 stays balanced; sign-off's
 goals hold these bounds.
 
 The timing models carry these insertion delays in their arcs, so a top timed with them sees the
 ports' true timing wherever its tree ends. For balanced interfaces, the top's tree should reach the
 two clock pins earlier than its own registers by the block's insertion delay, as for a sink with
-that latency behind it (for core_clk 270 ps at SS and 155 ps at FF). A tree that ends at the pins
+that latency behind it (for core_clk 268 ps at SS and 156 ps at FF). A tree that ends at the pins
 like any other sink leaves the block's registers late by that much, and the models then charge it
 to the top's paths to and from the block.
 
@@ -92,20 +96,20 @@ Offset allowed at the clock pins
 A skew between the two clock pins moves every path between the two clocks. A later axi_clk pin
 takes hold margin from the core-to-axi paths; an earlier one takes hold margin from the axi-to-core
 paths. ``make clock-crossing`` reads the views' netlist, SPEF and functional SDC in OpenSTA at each
-corner, and fails if either way allows less than 25 ps. For release 2.1:
+corner, and fails if either way allows less than 25 ps. For release 2.2:
 
 =======  =========  =========  ==========  ==========
 corner   launch     capture    setup       hold
 =======  =========  =========  ==========  ==========
-SS       core_clk   axi_clk    343.6 ps    120.1 ps
-SS       axi_clk    core_clk   638.1 ps    168.5 ps
-FF       core_clk   axi_clk    721.4 ps    45.4 ps
-FF       axi_clk    core_clk   864.8 ps    70.8 ps
+SS       core_clk   axi_clk    350.7 ps    113.8 ps
+SS       axi_clk    core_clk   631.8 ps    175.6 ps
+FF       core_clk   axi_clk    724.2 ps    43.0 ps
+FF       axi_clk    core_clk   862.3 ps    73.6 ps
 =======  =========  =========  ==========  ==========
 
-So the axi_clk pin may lag the core_clk pin by 45 ps and lead it by 70 ps at FF, and by 120 and
-168 ps at SS, on the views. In 1.2, sign-off's own worst hold slacks between the clocks read 6 ps
-less lag at FF than the views (37.6 against 44.0 ps); for 2.1 they were not read out.
+So the axi_clk pin may lag the core_clk pin by 43 ps and lead it by 73 ps at FF, and by 113 and
+175 ps at SS, on the views. In 1.2, sign-off's own worst hold slacks between the clocks read 6 ps
+less lag at FF than the views (37.6 against 44.0 ps); for 2.1 and 2.2 they were not read out.
 
 The top must keep the axi_clk pin within 25 ps of the core_clk pin each way. The hold repair, after
 the tree and on the global routes, gives the paths between the two clocks 32 ps more hold
@@ -116,7 +120,7 @@ Clock pins
 ----------
 
 Each clock pin was closed with a ``BUFx4_ASAP7_75t_R`` driving it. Sign-off's worst clock slew at
-a register clock pin is 30.7 ps at TT in 2.1, against the limit of 60 ps, with that driver. A slower edge at
+a register clock pin is 30.7 ps at TT in 2.2, against the limit of 60 ps, with that driver. A slower edge at
 the pin adds to the first stage of the tree.
 
 Resets
@@ -154,9 +158,9 @@ Conditions that the timing models assume:
 
 * Input hold holds with no driver cell and 0 ps of minimum delay. The layout repairs input hold as
   if every input arrived 15 ps early. ``make input-hold`` times every input in that condition at FF
-  on the final layout, in ``make signoff``. The worst slack is +15.04 ps (``scan_in[0]``) on
-  ``ldpc_dec`` and +22.22 ps (``axi_rst_n``) on ``ldpc_dec_dual``, both on the release 2.1 layouts
-  of commit 57772f2, over the 142 inputs that have a hold path. The timing models are written
+  on the final layout, in ``make signoff``. The worst slack is +15.82 ps (``scan_in[0]``) on
+  ``ldpc_dec`` and +22.22 ps (``axi_rst_n``) on ``ldpc_dec_dual``, on the release 2.2 layouts of
+  commit 06f2778, over the 142 inputs that have a hold path. The timing models are written
   without the input driver, so that its delay is not counted into their arcs.
 * scan_en is held at 0 in functional mode. Neither model times a path from scan_en; see `Scan`_.
 * The two clock pins are aligned as `Offset allowed at the clock pins`_ says.
@@ -237,7 +241,7 @@ at the workload's power:
 rail      drop       of 0.7 V    block share       top share
 ========  =========  ==========  ================  ================
 VDD       6.38 mV    0.91%       1.5% (10.5 mV)    1.5% (10.5 mV)
-VSS       6.89 mV    0.98%       1.5% (10.5 mV)    1.5% (10.5 mV)
+VSS       6.87 mV    0.98%       1.5% (10.5 mV)    1.5% (10.5 mV)
 ========  =========  ==========  ================  ================
 
 The block's power is 44.3 mW at TT over the workload, so each rail carries about 63 mA, spread over
@@ -248,7 +252,7 @@ Scan
 
 The block has 8 scan chains of ``SDFH`` flops, 12,304 flops in all. Chains 0 to 6 shift on core_clk
 and chain 7 on axi_clk, so no chain crosses a clock. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The table is that of the delivered netlist of release 2.1.
+``scan_out[i]``. The table is that of the delivered netlist of release 2.2.
 
 ======  ==========  ======  ===========
 chain   clock       flops   output
@@ -285,12 +289,12 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the final database into ``build/layout/views/``, with a
-``manifest.txt`` of the files' SHA-256 checksums. The abstract of 2.1 is byte-identical to that of
-1.2, 1.1 and 1.0, and ``make pin-map-check`` holds its pin map to ``pin_map.rst``. The GDS, Liberty,
-netlist, SPEF, SDC files and set-up script of 2.1 are new. The views are build results and are not kept in the repository;
-the release record lists the checksums of the released set. The layout flow is repeatable at its
-fixed thread count, and the GDS's build dates are cleared, so a rebuild of the release commit gives
-the same files. Releases 1.0 and 1.1 are rebuilt from ec9ebfb as the README says.
+``manifest.txt`` of the files' SHA-256 checksums. The abstract of 2.2 is byte-identical to that of
+2.1, 1.2, 1.1 and 1.0, and ``make pin-map-check`` holds its pin map to ``pin_map.rst``. The GDS,
+Liberty, netlist, SPEF and SDC files of 2.2 are new; the set-up script is that of 2.1. The views
+are build results and are not kept in the repository; the release record lists the checksums of
+the released set. The layout flow is repeatable at its fixed thread count, and the GDS's build dates
+are cleared, so a rebuild of the release commit gives the same files. Releases 1.0 and 1.1 are rebuilt from ec9ebfb as the README says.
 
 ============================  =========================================================================
 file                          content
@@ -344,8 +348,9 @@ The two-unit derivative ldpc_dec_dual
 ``ldpc_dec_dual`` is the same decoder with two check-node units, as a block of its own: 550 cycles
 an iteration and 1,988 Mbit/s on the workload, against 1,054 cycles and 1,043 Mbit/s. A chip takes
 either block. Everything in the sections above holds for the derivative with the differences below.
-Its figures come from the release 2.1 run of ``make signoff`` on a clean checkout of commit 57772f2
-(``runs/2026-12-24-release-2.1.rst``). Its abstract is that of release 2.0, byte for byte.
+Its figures come from the release 2.2 run of ``make signoff`` on a clean checkout of commit 06f2778
+(``runs/2026-12-24-release-2.2.rst``), which rebuilt the views of release 2.1 file for file. Its
+abstract is that of release 2.0, byte for byte.
 
 Instantiation and placement
 ---------------------------
@@ -482,8 +487,8 @@ What the views rest on
   figure and the static drop rest on it, so both are estimates.
 * The GDS holds the 14 memories as empty cells. The chip's GDS must take their layout from the
   memory supplier, and the block's DRC was run on a GDS without it.
-* DRC is sampled by window: the release 2.1 run's draw covered 56 of the die's 280 windows of
-  ``ldpc_dec`` and 82 of the 408 of ``ldpc_dec_dual``, all clean; the other windows of the 2.1 GDS
+* DRC is sampled by window: the release 2.2 run's draw covered 56 of the die's 280 windows of
+  ``ldpc_dec`` and 82 of the 408 of ``ldpc_dec_dual``, all clean; the other windows of the 2.2 GDS
   were not checked.
   The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins.
 * The timing models and the SDC files are written at SS and FF only. TT figures come from sign-off.

@@ -672,8 +672,13 @@ From the global routes to the extraction of the detailed routes the two check ba
 hold. ``ldpc_dec`` therefore extracts its detailed routes and repairs them as an ECO before the fill
 (``flow/route_eco.tcl``). A memory outside 30 to 50 ps gets the tap buffer that brings the fourteen
 leads closest to the window and to 42 ps, in up to three rounds of placing, routing and extracting,
-since taps share tree nets. Hold is then repaired to 3 ps on the extracted routes, with no extra
-margin between the two clocks.
+since taps share tree nets. A memory that no buffer brings into the window has its tap hung again on
+each tree net that it may use, at five places from the net's driver to the memory, each placed,
+routed and extracted, and scored on the leads that the buffers could then give. Routing a tree net
+again moves the leads of the memories hung on it, so the buffers are chosen again afterwards. In
+release 2.2 this took ``u_sym_bank_4`` from 24.5 to 34.8 ps and, once the others had moved,
+41.6 ps, and the fourteen leads lie within 34.9 to 49.8 ps (``runs/2026-12-24-release-2.2.rst``).
+Hold is then repaired to 3 ps on the extracted routes, with no extra margin between the two clocks.
 
 Pins
 ----
@@ -790,8 +795,8 @@ power and leakage groups, written at build time by ``scripts/memory_lib.py``. Th
 must show about 28 mW of macro power.
 
 Sign-off measures 44.3 mW on the workload at the typical corner, of which 28.0 mW are the memories.
-The static drop is 6.38 mV (0.91%) on VDD and 6.89 mV (0.98%) on VSS, with the feed points at the
-north and south strap ends (release 2.1, ``runs/2026-12-24-release-2.1.rst``). This is well below the
+The static drop is 6.38 mV (0.91%) on VDD and 6.87 mV (0.98%) on VSS, with the feed points at the
+north and south strap ends (release 2.2, ``runs/2026-12-24-release-2.2.rst``). This is well below the
 estimate above, because the memories sit in the north and south rows next to the feed points, and
 the logic in the central band draws only about 17 mW. These figures rest on the specification's
 2 mW a memory, so they are estimates.
@@ -983,7 +988,7 @@ Status
 
 The model, the RTL and the testbench are in place, and the model's tests, every testbench run and
 the CNU unit test pass (see ``design_review.rst``). Both ``ldpc_dec`` and ``ldpc_dec_dual`` have been
-taken to GDS, and the whole sign-off has run on each in both modes at all corners (release 2.1). The
+taken to GDS, and the whole sign-off has run on each in both modes at all corners (release 2.2). The
 results and the open items are in the README and ``runs/``.
 
 RTL freeze

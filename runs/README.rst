@@ -59,15 +59,24 @@ dec21-9    aba8ccd routed, s/o timing +57.2 (s/o)  0           +3.1    0        
 signoff-8  57772f2 dual, recorded     +76.7        0           +4.9    0         0          17,106 (s/o) ``2026-12-24-release-2.1.rst``
 signoff-9  57772f2 dec, goal missed   +57.2        0           +3.1    0         0          9,625 (s/o)  ``2026-12-24-release-2.1.rst``
 signoff-10 1561d77 ldpc_dec, recorded +57.2        0           +3.1    0         0          9,625 (s/o)  ``2026-12-24-release-2.1.rst``
+dec22-1    06f2778 routed, ECO (wkg)  +37.5 (flow) 0           +4.3    0         n/a        n/a          ``2026-12-24-release-2.2.rst``
+signoff-11 06f2778 dual, recorded     +76.7        0           +4.9    0         0          17,106 (s/o) ``2026-12-24-release-2.2.rst``
+signoff-12 06f2778 ldpc_dec, recorded +57.3        0           +2.7    0         0          9,625 (s/o)  ``2026-12-24-release-2.2.rst``
+release-7  08d4e01 ldpc_dec, --rel.   +57.3        0           +2.7    0         0          9,625 (s/o)  ``2026-12-24-release-2.2.rst``
 ========== ======= ================== ============ =========== ======= ========= ========== ============ =======================================
 
-Hold is the worst hold slack at the fast corner (FF). The runs of release 2.1 are the nine layouts
+Hold is the worst hold slack at the fast corner (FF). The runs of release 2.2 are dec22-1, the route
+stage of ``ldpc_dec`` with its taps hung again, run on a copy of the release 2.1 build (the flow's
+own figures on the extracted routes), and signoff-11 and signoff-12 from one ``make signoff
+SIGNOFF_ARGS=--record`` of a clean checkout of 06f2778, whose rows ``runs/signoff.csv`` now holds;
+signoff-11 rebuilt the derivative's 2.1 views file for file. release-7 is ``signoff run --release`` of
+``ldpc_dec`` on the same build. The runs of release 2.1 are the nine layouts
 of ``ldpc_dec`` with the repaired register block (dec21-1 to dec21-9), each through sign-off's slack and electrical
 groups except dec21-6 and dec21-7, whose figures are the flow's own, and the release run of both
 designs: signoff-8 and signoff-9 from one ``make signoff SIGNOFF_ARGS=--record`` of a clean
 checkout of 57772f2, and signoff-10 the sign-off of ``ldpc_dec`` again on the same build at
-1561d77, which takes out the release 1.2 goal on the drop. ``runs/signoff.csv`` now holds the
-``ldpc_dec_dual`` rows of signoff-8 and the ``ldpc_dec`` rows of signoff-10. The runs of release 2.0 are those of the
+1561d77, which takes out the release 1.2 goal on the drop. ``runs/signoff.csv`` held the
+``ldpc_dec_dual`` rows of signoff-8 and the ``ldpc_dec`` rows of signoff-10 at release 2.1. The runs of release 2.0 are those of the
 two-unit derivative ``ldpc_dec_dual`` and the release run of both designs. dsyn-1 is the
 derivative's first synthesis with release 1.2's flow. dual-1 and dual-2 were taken with scripts that
 were changed before they were committed in 0e0653e (clock gates sized by the repair, then by their
