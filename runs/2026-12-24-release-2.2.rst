@@ -48,7 +48,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record JOBS=8`` on a clean checkout of 06f2778, with ``build/``
-linked to an empty folder and the shared lock beside it, 05:48 to about 07:45 UTC, ``make`` exit 0.
+linked to an empty folder and the locked files beside it, 05:48 to about 07:45 UTC, ``make`` exit 0.
 Every project check of both designs passed, and ``signoff/pending`` is empty. Commit 08d4e01
 records the run's ``runs/signoff.csv`` and empties ``signoff/pending``; it changes nothing else.
 
